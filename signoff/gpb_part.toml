@@ -151,12 +151,3 @@ scheme = "static"
 from   = ["part_id"]
 to     = ["part_id_ring"]
 reason = "part_id is tied to a constant for each instance at the top and never changes after power-up"
-
-# -----------------------------------------------------------------------------
-# Further bench runs
-# -----------------------------------------------------------------------------
-# The design description holds twelve runs, as many as sign-off takes there.
-[[extra_bench]]
-top      = "gpb_tb"
-files    = ["rtl/gpb_pkg.sv", "rtl/*.sv", "tb/gpb_ref_model.sv", "tb/gpb_bench.sv", "tb/gpb_tb.sv"]
-plusargs = ["+test=error_bits"]

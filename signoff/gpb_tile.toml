@@ -93,12 +93,3 @@ scheme = "qualified"
 from   = ["u_ring_node.resp_data", "u_ring_node.resp_error"]
 to     = ["u_ring_node.ring_out_data", "u_ring_node.response_status"]
 reason = "held in the core domain from before the acknowledge rises until the next access, and taken in the ring domain on the synchronized acknowledge"
-
-# -----------------------------------------------------------------------------
-# Further bench runs
-# -----------------------------------------------------------------------------
-# The design description holds twelve runs, as many as sign-off takes there.
-[[extra_bench]]
-top      = "gpb_tb"
-files    = ["tb/gpb_ref_model.sv", "tb/gpb_bench.sv", "tb/gpb_tb.sv"]
-plusargs = ["+test=error_bits"]
