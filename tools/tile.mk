@@ -94,6 +94,32 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(PART_BUILD)/final.gds $(PART_
 	@grep -h '^gds:' $(TILE_BUILD)/gds.log
 
 # -----------------------------------------------------------------------------
+# Views for hand-off
+# -----------------------------------------------------------------------------
+# The routed tile's abstract and one timing view per corner, each written in a
+# session of its own from the constraints less the driving cells.
+TILE_VIEWS       := $(TILE_BUILD)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_BUILD)/$(TILE)_$(corner).lib)
+TILE_VIEW_LAYOUT := env THREADS=4 laypnr -threads 4 -no_splash -exit
+
+$(TILE_BUILD)/views.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
+
+$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/finish.odb flow/tile/abstract.tcl flow/tile/settings.tcl
+	VIEW=lef $(TILE_VIEW_LAYOUT) -log $(TILE_BUILD)/abstract_lef.log flow/tile/abstract.tcl > /dev/null
+	@grep -h '^abstract:' $(TILE_BUILD)/abstract_lef.log
+
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef $(TILE_BUILD)/views.sdc \
+                             $(PART_BUILD)/$(PART)_%.lib flow/tile/abstract.tcl flow/tile/settings.tcl
+	VIEW=$* VIEW_SDC=$(TILE_BUILD)/views.sdc $(TILE_VIEW_LAYOUT) -log $(TILE_BUILD)/abstract_$*.log \
+	    flow/tile/abstract.tcl > /dev/null
+	@grep -h '^abstract:\|^worst slack' $(TILE_BUILD)/abstract_$*.log
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 $(TILE_BUILD)/floorplan_check.log: $(TILE_BUILD)/place.odb flow/checks/tile_floorplan.tcl
