@@ -52,10 +52,10 @@ endef
 ci: ci-static-ids
 
 ci-bench:
-	$(call ci_step,bench,$(SIGNOFF) run signoff/$(TILE).toml --only lock$(comma)design$(comma)bench$(comma)mutants,signoff)
+	$(call ci_step,bench,$(SIGNOFF) run signoff/$(TILE).toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,signoff)
 
 ci-part-design: ci-bench
-	$(call ci_step,part_design,$(SIGNOFF) run signoff/$(PART).toml --only lock$(comma)design,signoff)
+	$(call ci_step,part_design,$(SIGNOFF) run signoff/$(PART).toml --only lock$(comma)design$(comma)coverage,signoff)
 
 ci-part-flow: ci-part-design
 	$(call ci_step,part_flow,$(MAKE) --no-print-directory ci-flow,make)
@@ -173,12 +173,12 @@ own-checks-routed: $(PART_BUILD)/floorplan_check.log $(TILE_BUILD)/floorplan_che
 HANDOFF := $(BUILD)/handoff
 
 handoff:
-	$(MAKE) --no-print-directory $(ROUTED) gds-part gds-tile part-views
+	$(MAKE) --no-print-directory $(ROUTED) gds-part gds-tile part-views tile-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TILE)
 	cp $(PART_BUILD)/final.gds $(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(PART)_*.lib $(PART_BUILD)/final.v \
 	    $(PART_BUILD)/final.spef constraints/$(PART).*.sdc $(HANDOFF)/$(PART)/
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef constraints/$(TILE).*.sdc \
-	    $(HANDOFF)/$(TILE)/
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_*.lib $(TILE_BUILD)/final.v \
+	    $(TILE_BUILD)/final.spef constraints/$(TILE).*.sdc $(HANDOFF)/$(TILE)/
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # -----------------------------------------------------------------------------
