@@ -132,7 +132,10 @@ set part_out [[[$block findInst u_part7] findITerm {scan_out[1]}] getNet]
 if {[$port getNet] ne $part_out} {
     error "scan: scan_out\[3\] is not on u_part7/scan_out\[1\]"
 }
+# The net that stays on u_part7 still bears the port's name, which a netlist
+# writer that does not escape it would join to the port: it is renamed.
 $port disconnect
+$part_out rename scan_chain3_part7_out
 set last [stitch $part_out $order]
 $port connect $last
 puts "scan: chain 3, [llength $order] top flops behind u_part7, ends on [[lindex $order end] getName]"
