@@ -106,9 +106,12 @@ $(TILE_BUILD)/views.sdc: $(TILE_SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
 
-$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/finish.odb flow/tile/abstract.tcl flow/tile/settings.tcl
+$(TILE_BUILD)/$(TILE).box.lef: $(TILE_BUILD)/finish.odb flow/tile/abstract.tcl flow/tile/settings.tcl
 	VIEW=lef $(TILE_VIEW_LAYOUT) -log $(TILE_BUILD)/abstract_lef.log flow/tile/abstract.tcl > /dev/null
 	@grep -h '^abstract:' $(TILE_BUILD)/abstract_lef.log
+
+$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE).box.lef $(TILE_BUILD)/final.def flow/tile/lef_notch.py
+	python3 flow/tile/lef_notch.py $(TILE_BUILD)/final.def $< $@
 
 $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef $(TILE_BUILD)/views.sdc \
                              $(PART_BUILD)/$(PART)_%.lib flow/tile/abstract.tcl flow/tile/settings.tcl
