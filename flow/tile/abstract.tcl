@@ -19,10 +19,12 @@ set suffix [dict get $corner_of $view]
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
+# The writer covers the bounding box, notch included; flow/tile/lef_notch.py
+# then cuts its obstructions to the outline.
 if {$view eq "lef"} {
     read_db $build/finish.odb
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
-    puts "abstract: $build/$design.lef from finish"
+    write_abstract_lef -bloat_occupied_layers $build/$design.box.lef
+    puts "abstract: $build/$design.box.lef from finish"
     exit
 }
 
