@@ -51,3 +51,24 @@ bank in a cycle, which the commit rule rules out; neither is caught. A run
 of ``--only mutants`` with the extra bench is recorded in the README. The
 sign-off notes that the part_id multicycle paths rest on the project's own
 proof, which ``make static-ids`` gives on the tile netlist.
+
+Second whole run
+----------------
+
+The same layout was signed off whole again at commit f3bc252, after the
+``error_bits`` injections joined the end of the ``errors`` run (``signoff run
+signoff/gpb_part.toml -j 14 --record``, 1,147 s, 6.1 GB peak). Every check
+passed::
+
+    PASS  mutants      2 of 2 items passed, 855 s
+    PASS  drc          3 of 3 items passed, 736 s (the deck on 46 of the die's 228 windows)
+    SIGNOFF PASS gpb_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Mutants: 28 of 30 (93.3%) and 19 of 20 (95%) by the design bench alone. The
+survivors are the link SRAM's padding write-mask bit (16), the link queue's
+newest-entry choice (30) and, among the control mutants, the ring node's held
+write flag stuck at 1 (106), with which a read also clears the counter it
+reads. The errors run now reads every counter twice and fails on a
+hand-made copy of that mutant (commit c21db5a); sign-off's mutants check was
+not run again on it. The recorded figures (runs/signoff.csv) did not change:
+setup +10.8 ps, hold +9.5 ps, 60.47 mW.

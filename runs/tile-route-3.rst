@@ -35,3 +35,39 @@ timing finds the outputs of ``u_part0`` to ``u_part3`` at -8.9 ps at least
 against a hold budget of 0 in slow.func, and the ring ports of ``u_part7``
 in shift at 4.52 ns in and 4.79 ns out against 4.0 ns, where they meet the
 tile's ring ports directly. No whole sign-off run was made on this layout.
+
+Whole sign-off run
+------------------
+
+The layout was signed off whole at commit f3bc252 (``signoff run
+signoff/gpb_tile.toml -j 14 --record``), after the partition's whole run
+with SIGNOFF PASS on the same GDS. Its DRC ran the deck on 576 of the die's
+2,880 windows, on 14 cores, in about 50 minutes. Every check passed but
+these::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[3]
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row gpb_tile:drc: remove the row
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 27.687 % (at most 2), 194 mV at hold24554 (286.281, 594.27)
+            fail drop/VSS: 2.619 % (at most 2), 18.3 mV at hold24394 (188.757, 591.3)
+
+Passed: lock, size, design, bench, equiv, coverage (lines 99.8%, branches
+99.6% by the design bench alone), placement, gatesim, rtl, mutants (29 of 30,
+20 of 20), crossings, grid, lvs, power, macros, electrical, parasitics,
+slack, corners, exceptions, clocks, constrained and sdc.
+
+The structure fault: when chain 3 was moved behind ``u_part7``, the port
+was taken off the net of ``u_part7/scan_out[1]``, which kept the name
+``scan_out[3]``. Sign-off's netlist, written from the layout, then joins that
+net to the port, which the chain's last buffer drives. The flow's own
+netlist escaped the name, so the scan simulation did not see it. The fix
+(commit 0b6bf3a) renames the net; see tile-route-4.
+
+The VDD drop: of 2.7 million supply nodes, the lowest lie on the follow-pin
+rail of the top row of the spine, at the north edge (y = 594.27 um) between
+x = 180 and 290 um, where the input and hold buffers of the ingress pins
+stand. The rail reads 0.506 V against 0.7 V at its worst, so it is fed only
+from far away; the grid's vias do not reach this edge rail in the spine. VSS
+drops 2.62% near the same corner (188.8, 591.3). Not yet fixed.
