@@ -56,7 +56,10 @@ these::
 Passed: lock, size, design, bench, equiv, coverage (lines 99.8%, branches
 99.6% by the design bench alone), placement, gatesim, rtl, mutants (29 of 30,
 20 of 20), crossings, grid, lvs, power, macros, electrical, parasitics,
-slack, corners, exceptions, clocks, constrained and sdc.
+slack, corners, exceptions, clocks, constrained and sdc. The routing check,
+which sign-off runs over the die in tiles, was still running after the IR
+verdict, when these records were written; its verdict and the levels and
+record steps are not in this record.
 
 The structure fault: when chain 3 was moved behind ``u_part7``, the port
 was taken off the net of ``u_part7/scan_out[1]``, which kept the name
