@@ -39,6 +39,24 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Edge rows
+# -----------------------------------------------------------------------------
+# A row on the north or south edge has its outer follow-pin rail centred on
+# the die's edge, where no via of the grid fits inside the die: in
+# tile-route-3 the north rail of the spine was fed from one strap only and
+# dropped 27.7% of VDD at its far end. Those rows are removed, so every rail
+# lies inside the die.
+set edge_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] >= [$die yMax] || [$box yMin] <= [$die yMin]} {
+        odb::dbRow_destroy $row
+        incr edge_rows
+    }
+}
+puts "partitions: $edge_rows rows on the north and south edges removed"
+
+# -----------------------------------------------------------------------------
 # Keep-outs and taps
 # -----------------------------------------------------------------------------
 # Rows stop 1.08 um from a partition's spine edge, which leaves its pins free.

@@ -18,13 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine and foot cells
 # -----------------------------------------------------------------------------
 # M5 straps at twice the usual pitch, so that the spine keeps its vertical
-# tracks for the arrival and read buses.
+# tracks for the arrival and read buses. The M6 pairs are set 5.4 um (ten
+# rail pitches) off the south edge, so that the last pair lies 4.4 um below
+# the north edge: with the pairs from 0.513 um the top 10 um of the spine
+# hung on the M5 straps alone and dropped 2.6% (tile-route-3).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.913
 
 # -----------------------------------------------------------------------------
 # Upper grid, whole tile
