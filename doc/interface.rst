@@ -619,14 +619,14 @@ The fields of ``INJECT`` are listed below.
      - first bit of the stored word to flip
    * - 26:18
      - ``bit_b``
-     - second bit, which must differ from ``bit_a``
+     - second bit to flip when ``double`` is 1
 
 The stored cell word numbers cell bits 0 to 255 first, then check bit c of word w as bit 256 + 8w +
 c. The stored link entry numbers the next address as bits 0 to 11 and its check bits as 12 to 17. A
-bit number beyond the word flips nothing, and two equal bit numbers cancel. The injection acts on
-the first write of the chosen kind to the chosen bank that the partition receives after ``arm`` is
-set, which for a link write is the lowest-numbered link-write slot of that cycle, and the bits are
-flipped after encoding.
+bit number beyond the word flips nothing. A ``bit_b`` equal to ``bit_a`` flips that bit once, so the
+word then holds a single error. The injection acts on the first write of the chosen kind to the
+chosen bank that the partition receives after ``arm`` is set, which for a link write is the
+lowest-numbered link-write slot of that cycle, and the bits are flipped after encoding.
 
 7.3 Accesses that meet core updates
 -----------------------------------

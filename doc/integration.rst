@@ -1,0 +1,226 @@
+.. =============================================================================
+.. integration.rst  Integration notes for the gpb_tile hard macro
+.. =============================================================================
+
+==============================
+Galeras-PB integration notes
+==============================
+
+1 Block
+=======
+
+Galeras-PB is delivered as one hard macro, ``gpb_tile``, which contains its eight bank partitions
+(``gpb_part``) already placed and routed. The chip sees only the tile. Its function, ports and
+registers are given in the Galeras-PB specification and the Galeras-PB interface specification.
+These notes give what the chip needs to place, power, clock, constrain and test the tile. The
+figures come from the routed tile of run tile-route-5 unless another run is named.
+
+The hand-off views are made from the routed layouts by ``make handoff``, which writes them with
+their SHA-256 sums to ``build/handoff``. The views of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gpb_tile/final.gds``
+     - layout, with the partition layout merged into its eight instances; the SRAMs are black boxes
+   * - ``gpb_tile/gpb_tile.lef``
+     - abstract with pins, supply pins and obstructions cut to the L-shaped outline
+   * - ``gpb_tile/gpb_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, each written in a session with its corner alone
+   * - ``gpb_tile/final.v``, ``final.spef``
+     - netlist with the partitions as instances, and the top's extracted parasitics
+   * - ``gpb_tile/gpb_tile.func.sdc``, ``gpb_tile.shift.sdc``
+     - the tile's constraints in both modes
+   * - ``gpb_part/*``
+     - the same views of the partition, for flat timing of the chip across the tile
+
+The SRAMs are the kit's ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``, which
+have abstracts and timing views but no layout. Their layout must be merged at the chip level from
+the memory compiler's views of the same names.
+
+2 Outline and pins
+==================
+
+The tile is a rectangle of 475.092 x 594.270 um less a south-west notch of 118.8 x 118.8 um, or
+268,220 um2. The notch is kept free on every layer, M1 to M9, for the neighbouring ingress
+pipeline's TCAM. The LEF gives the bounding box as its size and covers the rest of the L shape with
+obstructions, so the notch stays open to the chip's placer and router.
+
+The signal pins sit on two edges, on the vertical layers M5 and M7, as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um from the west edge)
+     - Pins
+     - Ports
+   * - North
+     - 189.5 to 285.6
+     - 1,153
+     - ingress, ring, clocks, resets, ``scan_en`` and ``scan_in``
+   * - South, east of the notch
+     - 137.4 to 337.7
+     - 1,060
+     - egress and ``scan_out``
+
+The pin shapes are 24 nm wide and 84 nm deep on M5, and 32 nm wide and 70 nm deep on M7. The chip
+must route to them from outside the tile on the same layers. Signals inside the tile use M1 to M7, so M8 and M9 over the tile carry only the
+tile's supply straps.
+
+3 Power
+=======
+
+The tile has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``. Each has 44 pin straps on M9,
+1.6 um wide at a 10.8 um pitch, which run the whole height of the tile. The chip's grid must drop
+onto every M9 strap. The LEF also lists the tile's lower supply shapes as parts of the same pins,
+but only the M9 straps are meant for connection.
+
+The static IR drop budget is 3% per rail from the tile's M9 pins to every cell, shared out as 2.0%
+in the top and 1.0% inside a partition. The figures below were computed with ideal supplies on the
+M9 straps, with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW. The chip's own
+drop to the M9 straps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop inside a partition
+     - 0.624%
+     - part-route-3, sign-off
+   * - Power of one partition
+     - 60.47 mW
+     - part-route-3, sign-off
+
+4 Clocks and resets
+===================
+
+The tile takes two clocks, which are asynchronous to each other. Each has its own tree inside the
+tile, which reaches the top's registers and the eight partition clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+
+The tree's insertion delay is carried by the timing views, so the chip's clock tree balances the
+tile's ``clk`` pin against its other sinks with the latency given there. At SS the tile's ``clk``
+tree reaches the partition clock pins 281.7 ps after the port at the earliest and the top's
+registers 611.2 ps after it at the latest. The partitions' own trees add about 258 ps to their
+registers, so the registers of both levels are clocked together.
+
+``rst_n`` and ``ring_rst_n`` are active low and may change at any time. Each passes a two-flop
+synchronizer in its own domain inside the tile. The only timing they need is the 1.0 ns bound from
+the pin to the synchronizer, which the tile meets inside. Each must be held for its minimum length
+(Galeras-PB specification, section 3.6).
+
+5 Constraints
+=============
+
+The tile's port budgets are the external delays of its SDC. They are set against the mean clock
+arrival at the tile's registers, so a budget is the time that the chip can take outside the tile
+when its own flip-flop at the far end is clocked at that mean arrival. The hold budget of every
+port is 0 ps. The budgets in mode ``func`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the tile
+   * - ``ing_valid``, ``ing_qid``, ``ing_cell``
+     - ``clk``
+     - 450 ps input delay
+   * - ``ing_credit``
+     - ``clk``
+     - 450 ps output delay
+   * - ``egr_req_valid``, ``egr_req_queue``
+     - ``clk``
+     - 400 ps input delay
+   * - ``egr_req_ready``, ``egr_req_avail``
+     - ``clk``
+     - 400 ps output delay
+   * - ``egr_cell_valid``, ``egr_cell_done``, ``egr_cell_data``, ``egr_cell_error``
+     - ``clk``
+     - 520 ps output delay
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``clk``
+     - 500 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ``ring_clk``
+     - 1.6 ns input delay
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 1.6 ns output delay
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_clk``
+     - 2.0 ns
+
+In mode ``shift`` every port has 4.0 ns on its clock. Every input is timed as driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The timing views were written from an SDC
+without the driving cell, so the chip's own drivers are counted once. Path exceptions with
+``-through`` or ``-to`` are left out of the views, which makes the views tighter than the tile's
+own timing, never looser.
+
+Every crossing between ``clk`` and ``ring_clk`` lies inside the tile, behind a synchronizer or a
+held request word, and is bounded there by one ``clk`` period. The chip needs no exception for
+them.
+
+6 Scan
+======
+
+The tile has four full-scan chains, which the chip connects to its tester ports. ``scan_en`` high
+selects shift in every scan flip-flop and opens every clock gate. Both clock ports then carry the
+tester clock of mode ``shift``. The chains are listed below, with their lengths in the routed
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Contents, in shift order
+   * - 0
+     - ``clk``
+     - 12,075
+     - top flip-flops on ``clk``
+   * - 1
+     - ``clk``
+     - 19,068
+     - ``clk`` chains of ``u_part0`` to ``u_part3``
+   * - 2
+     - ``clk``
+     - 19,068
+     - ``clk`` chains of ``u_part4`` to ``u_part7``
+   * - 3
+     - ``ring_clk``
+     - 1,745
+     - ``ring_clk`` chains of ``u_part0`` to ``u_part7``, then the top flip-flops on ``ring_clk``
+
+The longest chain takes 19,068 shift cycles, or 190.7 us at the 100 MHz tester clock. The chains
+do not cross between clocks, so no lockup latch is needed inside the tile. The paths between the
+two clocks are not timed for capture, because the clocks are asynchronous in mode ``func``, so a
+test pattern should pulse one clock per capture or treat the flip-flops at the crossings as
+unknown.
+
+7 Open items
+============
+
+The design is not signed off. The items still open, with their figures, are listed in the
+README's targets table and in the sign-off pending list of the repository.
