@@ -89,9 +89,18 @@ drop to the M9 straps is outside this budget.
    * - Figure
      - Value
      - Run
+   * - Worst static drop in the top, VDD
+     - 1.84%
+     - tile-route-5, sign-off
+   * - Worst static drop in the top, VSS (over the 2.0% share)
+     - 2.10%
+     - tile-route-5, sign-off
    * - Worst static drop inside a partition
      - 0.624%
      - part-route-3, sign-off
+   * - Power of the tile, partitions included
+     - 526.8 mW
+     - tile-route-5, sign-off
    * - Power of one partition
      - 60.47 mW
      - part-route-3, sign-off
@@ -122,7 +131,8 @@ The tree's insertion delay is carried by the timing views, so the chip's clock t
 tile's ``clk`` pin against its other sinks with the latency given there. At SS the tile's ``clk``
 tree reaches the partition clock pins 281.7 ps after the port at the earliest and the top's
 registers 611.2 ps after it at the latest. The partitions' own trees add about 258 ps to their
-registers, so the registers of both levels are clocked together.
+registers, so the registers of both levels are clocked together. The mean ``clk`` arrival at the
+top's registers is 0.566 ns at SS, with 28.7 ps of skew (tile-route-5, sign-off).
 
 ``rst_n`` and ``ring_rst_n`` are active low and may change at any time. Each passes a two-flop
 synchronizer in its own domain inside the tile. The only timing they need is the 1.0 ns bound from
