@@ -24,7 +24,7 @@ $(PART_NETLIST): $(SYNTH_BUILD)/$(PART).stamp
 # Layout stages
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before it and its own script.
-PART_COMMON  := flow/part/settings.tcl $(PART_SDC)
+PART_COMMON  := flow/part/settings.tcl $(PART_SDC) constraints/$(PART).shift.sdc
 PART_INPUT_floorplan := $(PART_NETLIST)
 PART_INPUT_macros    := $(PART_BUILD)/floorplan.odb
 PART_INPUT_pins      := $(PART_BUILD)/macros.odb

@@ -49,7 +49,7 @@ $(TILE_NETLIST): $(SYNTH_BUILD)/$(TILE).stamp
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before it and its own script; the
 # floorplan also reads the partition's abstract.
-TILE_COMMON  := flow/tile/settings.tcl $(TILE_SDC) constraints/$(TILE).shift.sdc
+TILE_COMMON  := flow/tile/settings.tcl $(TILE_SDC) constraints/$(TILE).shift.sdc constraints/$(PART).func.sdc
 TILE_INPUT_floorplan    := $(TILE_NETLIST) $(PART_LEF) $(PART_LIB)
 TILE_INPUT_partitions   := $(TILE_BUILD)/floorplan.odb
 TILE_INPUT_pins         := $(TILE_BUILD)/partitions.odb
