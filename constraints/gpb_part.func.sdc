@@ -42,12 +42,13 @@ set core       [at_mean_arrival clk]
 set commands   [get_ports {arr_data* wr_* rd_* lw_* fr_credit* core_reset}]
 set results    [get_ports {cell_* link_* fr_valid* fr_row*}]
 
-# The far pair rows take up to 724 ps of the hop outside the partition at
-# SS, and the nearest hop arrives no sooner than 40 ps at FF, so the inputs
-# keep 230 ps inside and 25 ps of hold is left to the top.
-set_input_delay  {*}$core -max 740 $commands
+# The commands to the south pair rows and the results of the north pair take
+# the longest spine hops, so the top keeps 770 ps of the hop into the
+# partition and 710 ps of the hop out of it. The nearest command hop arrives
+# about 28 ps after the clock at FF, so 25 ps of hold is left to the top.
+set_input_delay  {*}$core -max 770 $commands
 set_input_delay  {*}$core -min 25  $commands
-set_output_delay {*}$core -max 650 $results
+set_output_delay {*}$core -max 710 $results
 set_output_delay {*}$core -min 0   $results
 
 # -----------------------------------------------------------------------------

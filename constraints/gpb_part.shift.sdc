@@ -39,14 +39,18 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 # clk: scan chain 0 and the ports of the core domain
 # -----------------------------------------------------------------------------
-set core         [at_mean_arrival clk]
-set core_inputs  [get_ports {arr_data* wr_* rd_* lw_* fr_credit* core_reset scan_in[0]}]
-set core_outputs [get_ports {cell_* link_* fr_valid* fr_row* scan_out[0]}]
+set core     [at_mean_arrival clk]
+set commands [get_ports {arr_data* wr_* rd_* lw_* fr_credit* core_reset}]
+set results  [get_ports {cell_* link_* fr_valid* fr_row*}]
 
-set_input_delay  {*}$core -max 4000 $core_inputs
-set_input_delay  {*}$core -min 0    $core_inputs
-set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0    $core_outputs
+# The commands come over the same spine wires and launch registers as in the
+# functional mode, so they keep its 25 ps of hold. A lower bound here would
+# only add hold buffers between the pins and the input registers, which the
+# functional hop then pays for at SS.
+set_input_delay  {*}$core -max 4000 $commands
+set_input_delay  {*}$core -min 25   $commands
+set_output_delay {*}$core -max 4000 $results
+set_output_delay {*}$core -min 0    $results
 
 # -----------------------------------------------------------------------------
 # ring_clk: scan chain 1 and the register ring
@@ -55,9 +59,13 @@ set ring         [at_mean_arrival ring_clk]
 set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_out_ready ring_reset scan_in[1]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out[1]}]
 
-set_input_delay  {*}$ring -max 4000 $ring_inputs
+# The last partition of the ring takes its ring inputs straight from the
+# tile's ports and drives the tile's ring outputs, so the outside of these
+# ports holds the tile's own 4.0 ns shift budget and about 0.7 ns of wire to
+# the north edge.
+set_input_delay  {*}$ring -max 5000 $ring_inputs
 set_input_delay  {*}$ring -min 0    $ring_inputs
-set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
 # -----------------------------------------------------------------------------
@@ -66,7 +74,9 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # Some chain ends join a tile scan port directly, whose own budget is 4.0 ns,
 # so the partition keeps less of the cycle at its scan ports.
 set_input_delay  {*}$core -max 6000 [get_ports {scan_in[0]}]
+set_input_delay  {*}$core -min 0    [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 6000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0    [get_ports {scan_out[0]}]
 set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring -max 6000 [get_ports {scan_out[1]}]
 

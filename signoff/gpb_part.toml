@@ -27,52 +27,52 @@ sdc  = ["constraints/gpb_part.shift.sdc"]
 [[timing.port]]
 name      = "arr_data*"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "wr_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "lw_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "cell_*"
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name      = "link_*"
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name      = "fr_credit*"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "fr_valid*"
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name      = "fr_row*"
 modes     = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name      = "core_reset"
 modes     = ["func"]
-input_ns  = [0.025, 0.74]
+input_ns  = [0.025, 0.77]
 
 [[timing.port]]
 name      = "part_id*"
@@ -90,6 +90,42 @@ name      = "ring_*"
 modes     = ["func"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "arr_data*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "wr_*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "rd_*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "lw_*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "fr_credit*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "core_reset"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = "*"

@@ -243,10 +243,12 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # The SRAM inputs need about 50 ps of hold at every corner, and timing of the
 # whole tile reads hold a few ps worse than the partition alone, so hold is
-# repaired to a margin.
-set hold_margin 15
+# repaired to a margin. Setup keeps a margin too, so that every port budget
+# leaves some slack inside the partition.
+set hold_margin  15
+set setup_margin 10
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan shift runs both clocks from one tester clock, so the crossings that

@@ -58,7 +58,8 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
-set hold_margin 15
+set hold_margin  15
+set setup_margin 10
 
 # Slews are held 10% under their limits, which the extracted wires can
 # still take up. scan_en is held by case analysis in the functional mode,
@@ -68,7 +69,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold of the scan shift mode, as behind the tree

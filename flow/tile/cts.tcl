@@ -47,6 +47,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+constrain_partition_budgets
 
 # Arrival at each partition's clock pins against the mean of the top's own
 # registers; the partition's latency inside comes on top of the pin's.

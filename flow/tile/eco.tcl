@@ -16,8 +16,11 @@ set hold_margin 10
 add_shift_mode
 set_mode func
 
+# The partition budgets follow the clock arrivals, which timing sees only
+# from an extraction made for it.
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+constrain_partition_budgets
 report_wns -max
 report_wns -min
 

@@ -4,6 +4,7 @@
 
 source flow/tile/settings.tcl
 open_stage scan
+constrain_partition_budgets
 
 # M1 carries the cells' pins and rails only.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

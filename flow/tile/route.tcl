@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -allow_congestion -congestion_report_file $build/route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+constrain_partition_budgets
 foreach corner {slow fast} {
     foreach delay {max min} {
         report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end

@@ -134,6 +134,100 @@ proc add_shift_mode {} {
     set_propagated_clock [all_clocks]
 }
 
+# -----------------------------------------------------------------------------
+# Partition budgets
+# -----------------------------------------------------------------------------
+# A partition's timing view gives the delay behind each of its input pins, so
+# a hop into a pin that is quick inside would be closed past the input budget
+# that the partition was built to (Galeras-PB specification, section 13.6).
+# The repair stages therefore close the hops into the partitions on clk
+# against the input budgets of the partition's constraints, less a margin. A
+# budget counts from the mean clk arrival at the partition's registers,
+# which flat timing of the routed tile put this far behind the partition's
+# clk pin at SS.
+set part_sdc           constraints/gpb_part.func.sdc
+set part_latency       248
+set part_budget_margin 15
+
+# Periods, setup uncertainty and -max input delays of the partition's
+# constraints, read in an interpreter where only these commands do anything
+proc partition_budgets {sdc} {
+    set reader [interp create]
+    $reader eval {
+        set periods {}
+        set uncertainty 0
+        set budgets {}
+        proc unknown {args} { return "" }
+        proc source {args} { return "" }
+        proc get_ports {args} { lindex $args end }
+        proc at_mean_arrival {clock} { list -clock $clock }
+        proc create_clock {args} {
+            dict set ::periods [lindex $args [expr {[lsearch -exact $args -name] + 1}]] \
+                [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+        }
+        proc set_clock_uncertainty {args} {
+            if {"-setup" in $args} { set ::uncertainty [lindex $args [expr {[lsearch -exact $args -setup] + 1}]] }
+        }
+        proc set_input_delay {args} {
+            set clock ""
+            set side  ""
+            set words {}
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                switch -- $word {
+                    -clock         { set clock [lindex $args [incr i]] }
+                    -reference_pin { incr i }
+                    -max - -min    { set side [string range $word 1 end] }
+                    default        { if {![string match -* $word]} { lappend words $word } }
+                }
+            }
+            if {$side eq "max"} { lappend ::budgets [list $clock {*}$words] }
+        }
+    }
+    set file [open $sdc]
+    $reader eval [read $file]
+    close $file
+    set result [$reader eval { list $periods $uncertainty $budgets }]
+    interp delete $reader
+    return $result
+}
+
+# Each input pin becomes an endpoint required by its budget on the ideal
+# edge, which replaces the setup check of the view there; its hold check
+# stays. The requirement is taken at SS and is looser at FF. Behind the tree
+# it needs the clock nets' parasitics, so it follows their estimate. Before
+# the tree every clock is ideal and the partition's registers take the edge.
+proc constrain_partition_budgets {} {
+    global part_sdc part_latency part_budget_margin
+    lassign [partition_budgets $part_sdc] periods uncertainty budgets
+    set count 0
+    foreach inst [get_cells * -filter "ref_name == gpb_part"] {
+        set name [get_full_name $inst]
+        set late 0.0
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $name/clk]}
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "budgets: no rising clk arrival at $name/clk"
+            }
+            puts [format "budgets: %s/clk at %.1f ps late at SS" $name $late]
+            set late [expr {$late + $part_latency}]
+        }
+        foreach budget $budgets {
+            lassign $budget clock value ports
+            if {$clock ne "clk"} continue
+            set pins {}
+            foreach pattern $ports {
+                lappend pins {*}[get_pins -quiet $name/$pattern]
+            }
+            if {![llength $pins]} continue
+            set delay [expr {[dict get $periods $clock] - $uncertainty - $value + $part_budget_margin - $late}]
+            set_output_delay -clock $clock -network_latency_included -max $delay $pins
+            incr count [llength $pins]
+        }
+    }
+    puts "budgets: $count partition input pins held to the budgets of $part_sdc"
+}
+
 # Every stage after the floorplan starts from the database of the one before.
 proc open_stage {previous} {
     global build func_sdc platform dont_use
