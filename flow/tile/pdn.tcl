@@ -29,6 +29,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.913
 
+# The follow-pin rails run on past the first and last strap of the pitch to
+# the ends of the rows. In tile-route-5 the spine's north-west corner, 6 um
+# west of the first strap, where the ingress pins' input buffers stand,
+# dropped 2.10% of VSS. One more M5 pair therefore stands at each end of the
+# spine's rows and at the east end of the foot's.
+set block    [ord::get_db_block]
+set die_east [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set row_west [expr {[ord::dbu_to_microns [[[$block findInst u_part0] getBBox] xMax]] + $row_halo_x}]
+set row_east [expr {[ord::dbu_to_microns [[[$block findInst u_part1] getBBox] xMin]] - $row_halo_x}]
+foreach x [list [expr {$row_west + 0.1}] [expr {$row_east - 0.42}] [expr {$die_east - 0.52}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $x \
+        -number_of_straps 1 -snap_to_grid
+}
+
 # -----------------------------------------------------------------------------
 # Upper grid, whole tile
 # -----------------------------------------------------------------------------
