@@ -101,6 +101,17 @@ $(PART_BUILD)/$(PART)_%.lib: $(PART_VIEW_DB) $(PART_BUILD)/views.sdc flow/part/a
 .PHONY: part-views
 part-views: $(PART_VIEWS)
 
+# Parasitics of the routed partition, one session a corner
+PART_SPEFS := $(foreach corner,slow typical fast,$(PART_BUILD)/$(PART)_$(corner).spef)
+
+$(PART_BUILD)/$(PART)_%.spef: $(PART_BUILD)/finish.odb flow/part/spef.tcl flow/part/settings.tcl
+	SPEF_CORNER=$* $(VIEW_LAYOUT) -log $(PART_BUILD)/spef_$*.log flow/part/spef.tcl > /dev/null \
+	    || { rm -f $@; tail -n 3 $(PART_BUILD)/spef_$*.log; exit 1; }
+	@grep -h '^spef:' $(PART_BUILD)/spef_$*.log
+
+.PHONY: part-spefs
+part-spefs: $(PART_SPEFS)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

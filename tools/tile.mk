@@ -122,6 +122,17 @@ $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef $
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)
 
+# Parasitics of the routed tile, one session a corner
+TILE_SPEFS := $(foreach corner,slow typical fast,$(TILE_BUILD)/$(TILE)_$(corner).spef)
+
+$(TILE_BUILD)/$(TILE)_%.spef: $(TILE_BUILD)/finish.odb flow/tile/spef.tcl flow/tile/settings.tcl
+	SPEF_CORNER=$* $(TILE_VIEW_LAYOUT) -log $(TILE_BUILD)/spef_$*.log flow/tile/spef.tcl > /dev/null \
+	    || { rm -f $@; tail -n 3 $(TILE_BUILD)/spef_$*.log; exit 1; }
+	@grep -h '^spef:' $(TILE_BUILD)/spef_$*.log
+
+.PHONY: tile-spefs
+tile-spefs: $(TILE_SPEFS)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -177,3 +188,12 @@ doc/images/$(TILE)_route.png: $(TILE_BUILD)/final.def flow/tile/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.8 $(PICTURE) flow/tile/picture.tcl \
 	    > $(TILE_BUILD)/final.doc_picture.log
+
+# The merged GDS, with the partitions' cells, routing and SRAM outlines
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+doc/images/$(TILE)_merged.png: $(TILE_BUILD)/final.gds flow/tile/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) flow/tile/gds_picture.py $< $@ --platform $(PLATFORM_DIR) --top $(TILE) --block $(PART) \
+	    > $(TILE_BUILD)/merged.picture.log 2>&1 || { tail -n 3 $(TILE_BUILD)/merged.picture.log; exit 1; }
+	@tail -n 1 $(TILE_BUILD)/merged.picture.log
