@@ -23,8 +23,10 @@ part-pictures: $(PART_BUILD)/macros.png $(PART_BUILD)/place.png
 .PHONY: doc-pictures
 doc-pictures: doc/images/$(PART)_place.png doc/images/$(TILE)_place.png
 
-.PHONY: route-pictures
-route-pictures: doc/images/$(PART)_route.png doc/images/$(TILE)_route.png
+.PHONY: route-pictures merged-picture
+route-pictures: doc/images/$(PART)_route.png doc/images/$(TILE)_route.png merged-picture
+
+merged-picture: doc/images/$(TILE)_merged.png
 
 # The partition through placement, its checks and the proof of its netlist.
 ci-flow: $(PART_BUILD)/flow_check.log $(PART_BUILD)/floorplan_check.log part-check-fails part-flow-check-fails part-equivalence
@@ -123,7 +125,7 @@ ci-static-ids: ci-netsim
 # layout, sign-off of the partition and then of the tile, and the project's
 # own checks. A failed step does not stop the later ones; the target fails at
 # the end if any did, and build/signoff_steps.txt lists each verdict.
-.PHONY: signoff signoff-part signoff-tile own-checks handoff
+.PHONY: signoff signoff-part signoff-tile own-checks
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 ROUTED        := PART_VIEW_STAGE=finish
 
@@ -168,18 +170,65 @@ own-checks-routed: $(PART_BUILD)/floorplan_check.log $(TILE_BUILD)/floorplan_che
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# GDS, abstract, timing views, netlists, parasitics and constraints of both
-# levels, from the routed layouts, in one folder for chip integration.
+# GDS, abstract, timing views, netlist, parasitics and constraints of both
+# levels, from the routed layouts, in one folder for chip integration. Each
+# file takes the name of its level, so that the views of both levels can lie
+# side by side in the chip's library.
+.PHONY: handoff handoff-folder
 HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
 
 handoff:
-	$(MAKE) --no-print-directory $(ROUTED) gds-part gds-tile part-views tile-views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TILE)
-	cp $(PART_BUILD)/final.gds $(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(PART)_*.lib $(PART_BUILD)/final.v \
-	    $(PART_BUILD)/final.spef constraints/$(PART).*.sdc $(HANDOFF)/$(PART)/
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_*.lib $(TILE_BUILD)/final.v \
-	    $(TILE_BUILD)/final.spef constraints/$(TILE).*.sdc $(HANDOFF)/$(TILE)/
+	$(MAKE) --no-print-directory $(ROUTED) handoff-folder
+
+# The views of one level, given its name and build folder
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final.v   $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+	    constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff-folder: gds-part gds-tile part-views tile-views part-spefs tile-spefs
+	rm -rf $(HANDOFF)
+	$(call handoff_level,$(PART),$(PART_BUILD))
+	$(call handoff_level,$(TILE),$(TILE_BUILD))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
+# -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
+# The pin order tables, from the routed DEFs of both levels. The document
+# names the runs of TILE_RUN and PART_RUN, which must follow the layouts.
+.PHONY: pin-tables pin-tables-fails
+TILE_RUN   ?= tile-route-5
+PART_RUN   ?= part-route-3
+PIN_TABLES := python3 flow/checks/pin_tables.py --tile-run $(TILE_RUN) --part-run $(PART_RUN)
+PIN_CHECKS := $(BUILD)/pin_tables
+
+pin-tables: doc/pins.rst
+
+doc/pins.rst: $(TILE_BUILD)/final.def $(PART_BUILD)/final.def flow/checks/pin_tables.py
+	$(PIN_TABLES) $(TILE_BUILD)/final.def $(PART_BUILD)/final.def $@
+
+# The tables must refuse a missing DEF, a DEF cut off inside its pins and a
+# partition pin moved off the spine edge.
+pin-tables-fails: $(TILE_BUILD)/final.def $(PART_BUILD)/final.def
+	@mkdir -p $(PIN_CHECKS)
+	sed '/^END PINS/,$$d' $(PART_BUILD)/final.def > $(PIN_CHECKS)/cut.def
+	awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ && !moved { signal = 1 } \
+	     signal && /[+] (PLACED|FIXED) [(]/ { sub(/[(] -?[0-9]+ /, "( 90000 "); signal = 0; moved = 1 } \
+	     { print } /^END PINS/ { exit }' $(PART_BUILD)/final.def > $(PIN_CHECKS)/moved.def
+	@for case in "missing:$(PIN_CHECKS)/no_such.def:$(PART_BUILD)/final.def" \
+	             "cut:$(TILE_BUILD)/final.def:$(PIN_CHECKS)/cut.def" \
+	             "moved:$(TILE_BUILD)/final.def:$(PIN_CHECKS)/moved.def"; do \
+	    name=$${case%%:*}; defs=$${case#*:}; \
+	    if $(PIN_TABLES) $${defs%%:*} $${defs#*:} $(PIN_CHECKS)/$$name.rst > $(PIN_CHECKS)/$$name.log 2>&1; then \
+	        echo "pin tables passed the $$name DEF"; exit 1; fi; \
+	    tail -n 1 $(PIN_CHECKS)/$$name.log; \
+	done
+	@echo "pin tables refused the missing, cut and moved DEFs, as they must"
 
 # -----------------------------------------------------------------------------
 # Testbench and models

@@ -15,26 +15,134 @@ registers are given in the Galeras-PB specification and the Galeras-PB interface
 These notes give what the chip needs to place, power, clock, constrain and test the tile. The
 figures come from the routed tile of run tile-route-5 unless another run is named.
 
-The hand-off views are made from the routed layouts by ``make handoff``, which writes them with
-their SHA-256 sums to ``build/handoff``. The views of each level are listed below.
+The hand-off views are made from the routed layouts of both levels by ``make handoff``, which
+writes them with their SHA-256 sums to ``build/handoff``, one folder a level. Each file is named
+after its level. The copy described here was made from the routed databases of tile-route-5 and
+part-route-3. The views are listed below with the target that builds each, which ``make
+handoff`` calls with ``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
-   * - ``gpb_tile/final.gds``
-     - layout, with the partition layout merged into its eight instances; the SRAMs are black boxes
-   * - ``gpb_tile/gpb_tile.lef``
-     - abstract with pins, supply pins and obstructions cut to the L-shaped outline
-   * - ``gpb_tile/gpb_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views at SS, TT and FF, each written in a session with its corner alone
-   * - ``gpb_tile/final.v``, ``final.spef``
-     - netlist with the partitions as instances, and the top's extracted parasitics
-   * - ``gpb_tile/gpb_tile.func.sdc``, ``gpb_tile.shift.sdc``
-     - the tile's constraints in both modes
-   * - ``gpb_part/*``
-     - the same views of the partition, for flat timing of the chip across the tile
+     - Level
+     - Corner or mode
+     - Target
+     - Run
+   * - ``gpb_tile.gds``
+     - tile
+     - all
+     - ``make gds-tile``
+     - tile-route-5
+   * - ``gpb_tile.lef``
+     - tile
+     - all
+     - ``make tile-views``
+     - tile-route-5
+   * - ``gpb_tile_slow.lib``, ``gpb_tile_typical.lib``, ``gpb_tile_fast.lib``
+     - tile
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
+     - ``make tile-views``
+     - tile-route-5
+   * - ``gpb_tile.v``
+     - tile
+     - all
+     - ``make route-tile``
+     - tile-route-5
+   * - ``gpb_tile_slow.spef``, ``gpb_tile_typical.spef``, ``gpb_tile_fast.spef``
+     - tile
+     - SS, TT and FF
+     - ``make tile-spefs``
+     - tile-route-5
+   * - ``gpb_tile.func.sdc``, ``gpb_tile.shift.sdc``
+     - tile
+     - modes ``func`` and ``shift``
+     - copied from the constraints
+     - commit of the copy
+   * - ``gpb_part.gds``
+     - partition
+     - all
+     - ``make gds-part``
+     - part-route-3
+   * - ``gpb_part.lef``
+     - partition
+     - all
+     - ``make part-views``
+     - part-route-3
+   * - ``gpb_part_slow.lib``, ``gpb_part_typical.lib``, ``gpb_part_fast.lib``
+     - partition
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
+     - ``make part-views``
+     - part-route-3
+   * - ``gpb_part.v``
+     - partition
+     - all
+     - ``make route-part``
+     - part-route-3
+   * - ``gpb_part_slow.spef``, ``gpb_part_typical.spef``, ``gpb_part_fast.spef``
+     - partition
+     - SS, TT and FF
+     - ``make part-spefs``
+     - part-route-3
+   * - ``gpb_part.func.sdc``, ``gpb_part.shift.sdc``
+     - partition
+     - modes ``func`` and ``shift``
+     - copied from the constraints
+     - commit of the copy
+
+The chip sees only the tile's views. The partition's views serve flat timing of the chip across
+the tile, with the partition's netlist and parasitics read into each of the eight instances.
+
+Each timing view is written in a session of its own, with the cells of its corner alone and, for
+the tile, the partition's view of the same corner. The views are written from the functional
+constraints less ``set_driving_cell``, so that the chip's own drivers are counted once. Each
+parasitics file is extracted from the final database with the platform's extraction rules in a
+session of its own.
+
+What each view leaves out is listed below. A figure that rests on something left out must be
+taken from the flow or from the chip's own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Leaves out
+   * - GDS
+     - The layouts of the SRAMs, which are empty cells under the names of the macros
+       (``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``), and metal fill.
+       The tile's GDS holds the partition's layout in all eight instances.
+   * - LEF
+     - Everything inside the outline but the pins and the obstructions that cover each layer. The
+       tile's obstructions are cut to the L shape, so that the notch stays free on M1 to M9. The
+       supply pins also list the tile's lower supply shapes, of which only the M9 straps are meant
+       for connection. No antenna figures are given.
+   * - Liberty
+     - The ``shift`` mode, which the chip must time from the netlist, parasitics and ``shift``
+       constraints. Path exceptions with ``-through`` or ``-to``, whose absence makes the views
+       tighter than the tile's own timing, never looser. Power data, leakage included. SRAM timing rests on the
+       typical-only model of the macros, derated by 10% both ways at every corner, so every figure
+       through an SRAM is an estimate.
+   * - Netlist
+     - Supply connections. The tile's netlist holds the partitions as instances of ``gpb_part``,
+       whose contents are in the partition's netlist. Both netlists include the filler and tap
+       cells.
+   * - SPEF
+     - Corner differences. The platform's extraction rules hold one model, so the SS, TT and FF
+       files carry the same parasitics, and the corners differ in their cells alone. The supply
+       nets are not extracted. The tile's file covers the tile's own nets and ends at the
+       partition pins, and the partition's file is read into each instance.
+   * - SDC
+     - The port budgets' reference. Each file sources the sign-off tool's SDC helper, whose
+       ``at_mean_arrival`` sets the port budgets against the mean clock arrival at the level's
+       registers. The chip's timer needs that helper, or the budgets must be given against the
+       clock alone.
+
+The constraints are copied from the commit that makes the copy, not from the run. The
+partition's budgets were moved after tile-route-5 (Galeras-PB specification, section 13.6), so the
+partition's SDC files of this copy are newer than part-route-3, whose timing views were written
+from the budgets before the move. The next run of both levels brings layouts and constraints
+together again.
 
 The SRAMs are the kit's ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``, which
 have abstracts and timing views but no layout. Their layout must be merged at the chip level from
@@ -66,7 +174,10 @@ The signal pins sit on two edges, on the vertical layers M5 and M7, as given bel
      - 1,060
      - egress and ``scan_out``
 
-The pin shapes are 24 nm wide and 84 nm deep on M5, and 32 nm wide and 70 nm deep on M7. The chip
+The position and layer of every pin, in order along its edge, are given in the Galeras-PB pin
+order document, and the outline, partitions, grid and clock entry points in the Galeras-PB
+floorplan note. The pin shapes are 24 nm wide and 84 nm deep on M5, and 32 nm wide and 70 nm deep
+on M7. The chip
 must route to them from outside the tile on the same layers. Signals inside the tile use M1 to M7, so M8 and M9 over the tile carry only the
 tile's supply straps.
 

@@ -1,0 +1,287 @@
+.. =============================================================================
+.. floorplan.rst  Floorplan of the gpb_tile hard macro
+.. =============================================================================
+
+======================
+Galeras-PB floorplan
+======================
+
+1 Tile
+======
+
+``gpb_tile`` is an L-shaped hard macro. Its eight bank partitions (``gpb_part``) stand in four
+pair rows on both sides of a vertical spine, which holds the controller, the ingress buffers and
+the read crossbar. The egress foot lies in the strip along the south edge east of the notch. The
+layout of the tile with the partitions merged is shown below, with the cells on M1 in grey, the
+signal routing of M3 to M5 as lines and the SRAMs, which are black boxes in the GDS, drawn dark
+from their abstracts (``make merged-picture``, tile-route-5).
+
+.. image:: images/gpb_tile_merged.png
+   :width: 420
+   :alt: Merged tile GDS with the partitions' SRAMs, cells and routing
+
+Every figure below names the run that produced it. The tile's figures come from tile-route-5 and
+the partition's from part-route-3. The planned sizes and their derivations are given in the
+Galeras-PB specification, section 13.
+
+2 Outline and keep-outs
+=======================
+
+The outline is the bounding box less a square notch at the south-west corner. Its figures are
+listed below.
+
+=================================  ======================  ==================================
+Figure                             Value                   Run
+=================================  ======================  ==================================
+Bounding box                       475.092 x 594.270 um    tile-route-5, floorplan check
+Height over width                  1.251                   tile-route-5, floorplan check
+Notch, south-west corner           118.800 x 118.800 um    tile-route-5, floorplan check
+Area of the L shape                268,220 um2             tile-route-5
+Area of the bounding box           282,333 um2             tile-route-5, sign-off
+=================================  ======================  ==================================
+
+The sizes follow from the partition, the spine and the grid on which the partitions stand. The width
+is two partitions of 187.408 um and the 100.224 um spine of the settings, 475.040 um, rounded up to
+whole sites of 0.054 um, which gives 475.092 um and widens the spine to 100.276 um. The pair pitch
+is the partition height of 110.430 um plus the least channel of 3.0 um, rounded up to the 8.64 um
+grid, or 120.960 um. The four rows take 3 x 120.960 + 110.430 = 473.310 um, and the north pair row
+starts at 483.840 um, the lowest point of the grid at which they take no more than four fifths of
+the height. The height is then 483.840 + 110.430 = 594.270 um. The notch takes a quarter of the
+width and a fifth of the height, rounded to sites and rows, and is 118.800 um on each side. It ends
+2.16 um below the lowest pair row.
+
+The areas listed below are kept free of cells, routing or both.
+
+=================================  ==============================================================
+Keep-out                           Extent
+=================================  ==============================================================
+Notch                              placement blockage and obstructions on M1 to M9, and free on
+                                   every layer of the tile's LEF
+Rows on the north and south edges  removed, so that no follow-pin rail lies on the die's edge
+Partition spine edges              rows stop 1.08 um short of each partition, which keeps its
+                                   pins free
+Channels between pair rows         no rows, so the channels carry wires alone
+Partition columns                  no rows of the tile, and the tile's signals cross the
+                                   partitions on M7 alone
+=================================  ==============================================================
+
+3 Pair rows and orientations
+============================
+
+Each pair row holds a west partition in R0, flush with the west edge, and an east partition in
+MY, flush with the east edge. Both face their pin edge to the spine, and one partition layout
+serves both orientations. The instances are placed as below (tile-route-5). The origin is the
+lower left corner of the instance's outline.
+
+===========  =========  ====  ===========  ==================  ===============
+Instance     Pair row   Side  Orientation  Origin (um)         Pin edge x (um)
+===========  =========  ====  ===========  ==================  ===============
+``u_part0``  0 (north)  west  R0           (0, 483.840)        187.408
+``u_part1``  0 (north)  east  MY           (287.684, 483.840)  287.684
+``u_part2``  1          west  R0           (0, 362.880)        187.408
+``u_part3``  1          east  MY           (287.684, 362.880)  287.684
+``u_part4``  2          west  R0           (0, 241.920)        187.408
+``u_part5``  2          east  MY           (287.684, 241.920)  287.684
+``u_part6``  3 (south)  west  R0           (0, 120.960)        187.408
+``u_part7``  3 (south)  east  MY           (287.684, 120.960)  287.684
+===========  =========  ====  ===========  ==================  ===============
+
+Each corner lies on the 8.64 um grid, the least common step of the rows (0.27 um) and of the M4
+and M6 tracks (0.048 and 0.064 um) that the partition's pins use, so a mirrored copy keeps every
+pin on the tile's tracks. The pin order of both orientations is given in the Galeras-PB pin order
+document.
+
+4 Spine and foot
+================
+
+The spine runs from the lowest pair row (y = 120.960 um) to the north edge, between x = 187.408 um
+and 287.684 um. The foot is the strip below the lowest pair row and east of the notch. Their
+contents are listed below.
+
+==============================  ================================================================
+Region                          Contents
+==============================  ================================================================
+North end of the spine          controller, ingress buffers and the ring node, beside the
+                                north pair and under the ingress, ring, clock, reset and scan
+                                input pins
+Spine between the pair rows     read lane merges of each pair row and the registers at the
+                                ends of the spine hops, under the arrival and read buses
+Foot                            egress request and output registers, under the egress and scan
+                                output pins
+==============================  ================================================================
+
+The spine carries about 2,600 vertical wires on M5 and M7 (planned, Galeras-PB specification,
+section 13.3). Its width and the placed cell areas are given below, the spine's also as a share
+of its area.
+
+==============================  ======================  ==================================
+Figure                          Value                   Run
+==============================  ======================  ==================================
+Spine width                     100.276 um              tile-route-5, floorplan check
+Cells in the spine              8,422 um2, 17.7%        tile-route-5, placement
+Cells in the foot               799 um2                 tile-route-5, placement
+==============================  ======================  ==================================
+
+5 Channels
+==========
+
+The partitions stand flush with the west, east and north edges, so only the gaps between pair
+rows and the gap above the notch remain. Their widths are listed below, against the limit of
+12 um for a plain channel.
+
+==============================  ==========  ======================
+Channel                         Width       Run
+==============================  ==========  ======================
+Between pair rows (three)       10.530 um   tile-route-5
+Lowest pair row to notch line   2.160 um    tile-route-5
+Partition to die edge           0           tile-route-5
+==============================  ==========  ======================
+
+6 Partition
+===========
+
+The partition is a rectangle of 187.408 x 110.430 um. Its core stops 1.0 um short of the east edge,
+so that the supply straps end clear of the pins there. Its figures are listed below.
+
+==============================  ======================  ==================================
+Figure                          Value                   Run
+==============================  ======================  ==================================
+Outline                         187.408 x 110.430 um    part-route-3
+Core                            186.408 x 110.430 um    part-route-3
+Utilization, placed             55.3%                   part-route-3, floorplan check
+Utilization, sign-off           57.8%                   part-route-3, sign-off
+Cells, placed                   34,017                  part-route-3, sign-off
+==============================  ======================  ==================================
+
+Every SRAM stands upright. The cell SRAMs face their pins east into 14 um channels, bank 0 hanging
+from the north edge and bank 1 standing on the south edge, so that their columns interleave. The
+link SRAMs stand at the west edge, also facing east, and the check SRAMs stand at the east edge
+beside the 8 um pin channel and face their pins west into the logic. The placement of the routed
+partition is given below (part-route-3), with the origin at the lower left corner of each macro.
+
+================================  ======================  ===========  ==================  ================
+Instance                          Macro                   Orientation  Origin (um)         Size (um)
+================================  ======================  ===========  ==================  ================
+``g_bank[0].u_bank.u_cell_high``  ``fakeram_256x128``     MY           (22.360, 26.400)    16.72 x 84.0
+``g_bank[0].u_bank.u_cell_low``   ``fakeram_256x128``     MY           (53.080, 26.400)    16.72 x 84.0
+``g_bank[1].u_bank.u_cell_high``  ``fakeram_256x128``     MY           (83.800, 0)         16.72 x 84.0
+``g_bank[1].u_bank.u_cell_low``   ``fakeram_256x128``     MY           (114.520, 0)        16.72 x 84.0
+``g_bank[0].u_bank.u_check``      ``fakeram7_256x32``     R0           (170.048, 68.400)   8.36 x 42.0
+``g_bank[1].u_bank.u_check``      ``fakeram7_256x32``     R0           (170.048, 0)        8.36 x 42.0
+``g_bank[0].u_bank.u_links``      ``fakeregfile_128x64``  MY           (0, 68.832)         8.36 x 33.6
+``g_bank[1].u_bank.u_links``      ``fakeregfile_128x64``  MY           (0, 8.016)          8.36 x 33.6
+================================  ======================  ===========  ==================  ================
+
+The instance names are those of the SRAM wrappers, each of which holds one macro ``u_macro``.
+Every macro has a halo of 1.0 um.
+
+The partition's signal pins all lie on its east edge (x = 187.408 um), on M4 and M6, which in
+the tile faces the spine. From north to south they hold the arrival lanes, then the commands,
+clocks, ring, scan and identity pins, then the results, which go on down the spine to the foot.
+The pin counts are listed below (part-route-3).
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Signal pins                     1,634 (1,085 on M4, 549 on M6)
+Span along the east edge        y = 1.040 to 108.972 um
+Supply pins                     ``VDD`` and ``VSS`` straps on M6
+==============================  ==========================================
+
+7 Power grid
+============
+
+The tile has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``. The partition brings its supply
+on M6 straps, onto which the tile's M7 straps drop, and the tile's pins are its M9 straps. The
+straps of each level are listed below by layer. A pitch is that of one ``VDD`` and ``VSS`` pair,
+and the spacing lies between the two straps of a pair.
+
+=====  ===========  ======  ========  =======  ========  =====================================
+Level  Layer        Width   Spacing   Pitch    Offset    Extent
+=====  ===========  ======  ========  =======  ========  =====================================
+Tile   M1, M2       0.018   \-        rows     0         follow-pin rails of the spine and foot
+                                                         rows
+Tile   M5           0.120   0.072     10.8     0.300     spine and foot
+Tile   M6           0.288   0.096     10.8     5.913     spine and foot, last pair 4.4 um below
+                                                         the north edge
+Tile   M7           0.544   0.224     10.8     2.0       whole tile, dropping onto the
+                                                         partitions' M6
+Tile   M8           1.6     1.0       10.8     2.0       whole tile
+Tile   M9           1.6     1.0       10.8     2.0       whole tile, 44 pin straps a net
+Part   M1, M2       0.018   \-        rows     0         follow-pin rails
+Part   M5           0.120   0.480     5.4      2.0       core
+Part   M5           0.120   0.480     2.7      0.5       over each SRAM, joining its M4 bars
+Part   M6           0.288   0.480     5.4      1.0       core, the partition's supply pins
+=====  ===========  ======  ========  =======  ========  =====================================
+
+All dimensions are in micrometres. The tile's grid of tile-route-5 had no M5 pair at the ends of
+the spine's rows. One M5 pair has since been added at each end of the spine's rows and at the east
+end of the foot's rows, to feed the north-west corner of the spine, and no run has yet measured it.
+
+The static IR drop budget is 3% of the supply per rail from the tile's M9 pins to every cell,
+shared out as 2.0% in the tile and 1.0% in a partition. The drops of the two levels add, and
+their sums are listed below. The partition's figure is the worse of its two rails, and the worst
+nodes of the two levels need not lie on one path, so each sum is an upper bound.
+
+=====  =================  ==================  =======  ======
+Rail   Tile               Partition           Sum      Budget
+=====  =================  ==================  =======  ======
+VDD    1.844%             0.624%              2.468%   3%
+VSS    2.099%             0.624%              2.723%   3%
+Run    tile-route-5       part-route-3
+=====  =================  ==================  =======  ======
+
+Both sums lie within 3%, but the tile's VSS drop exceeds its 2.0% share. Its worst node
+(14.7 mV) lies in the north-west corner of the spine, above the last M6 pair and west of the
+first VSS strap on M5, where the input buffers of the ingress pins stand. The figures were
+computed with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW.
+
+8 Clocks
+========
+
+The tile takes two clocks, ``clk`` and ``ring_clk``, on its north edge near the middle of the
+spine.
+Each level builds its own trees, and the tile's trees reach the partitions' clock pins on their
+spine edge. The entry points are listed below.
+
+=====  ============  ==========  =====  ======================  ==================
+Level  Port          Edge        Layer  Position (um)           Run
+=====  ============  ==========  =====  ======================  ==================
+Tile   ``clk``       north       M7     x = 233.104             tile-route-5
+Tile   ``ring_clk``  north       M5     x = 233.532             tile-route-5
+Part   ``clk``       east        M6     y = 40.976              part-route-3
+Part   ``ring_clk``  east        M6     y = 36.112              part-route-3
+=====  ============  ==========  =====  ======================  ==================
+
+The insertion delays from each clock port to its sinks are listed below, as the earliest and the
+latest arrival. They were read from the routed databases of the named runs with their extracted
+parasitics and the functional constraints, whose 5% derates they include. The tile's figures
+count the partitions' clock pins as sinks, and the partition's include the SRAM clock pins,
+which hang on the register leaves of its tree.
+
+=====  ============  ======  ========================  ========================  ============
+Level  Clock         Corner  Partition clock pins      All sinks                 Run
+=====  ============  ======  ========================  ========================  ============
+Tile   ``clk``       SS      281.7 to 356.8 ps         281.7 to 611.2 ps         tile-route-5
+Tile   ``clk``       FF      156.2 to 211.1 ps         156.2 to 348.2 ps         tile-route-5
+Tile   ``ring_clk``  SS      312.9 to 369.4 ps         312.9 to 468.2 ps         tile-route-5
+Tile   ``ring_clk``  FF      175.2 to 212.1 ps         175.2 to 265.4 ps         tile-route-5
+Part   ``clk``       SS      \-                        213.9 to 297.1 ps         part-route-3
+Part   ``ring_clk``  SS      \-                        85.9 to 104.6 ps          part-route-3
+=====  ============  ======  ========================  ========================  ============
+
+The tile's tree counts the partition's latency inside, which its timing view carries, so each
+partition clock pin is reached about that much ahead of the tile's own registers. The mean ``clk``
+arrival at the tile's registers is 0.566 ns at SS with 28.7 ps of skew (tile-route-5, sign-off).
+
+9 Scan
+======
+
+The scan ports of both levels lie among the pins of their edges. At the tile, ``scan_en`` and the
+``scan_in`` bus stand on the north edge between the clock and reset pins, and the ``scan_out`` bus
+stands on the south edge between egress ports 1 and 2, below the spine. At the partition,
+``scan_en`` and the ``scan_in`` and ``scan_out`` buses stand on the spine edge among the
+commands. Each ``scan_in`` bit and the ``scan_out`` bit of the same index form one chain, and every
+chain keeps to one clock. The chains, their clocks and lengths are listed in the Galeras-PB
+integration notes, section 6, and the position of every scan pin in the Galeras-PB pin order
+document.
