@@ -11,6 +11,12 @@ from pathlib import Path
 
 LIMIT_FILES = ["signoff/gpb_tile.limits.toml", "signoff/gpb_part.limits.toml"]
 
+# Clock at the port registers of each boundary (Galeras-PB specification,
+# section 13.8), in ps. The insertion delay is judged only at the corners
+# named here, and the skew in every session.
+SKEW_LIMIT       = 50.0
+INSERTION_LIMITS = {"slow": 700.0}
+
 # -----------------------------------------------------------------------------
 # Record
 # -----------------------------------------------------------------------------
@@ -29,7 +35,8 @@ KINDS = {
     "boundary":      ("instance", "direction", "check", "slack", "start", "end"),
     "port_paths":    ("instance", "direction", "check", "count"),
     "inside":        ("instance", "check", "slack", "endpoint"),
-    "insertion":     ("instance", "side", "clock", "count", "least", "most", "mean"),
+    "port_side":     ("instance", "direction", "clock", "ports", "registers"),
+    "insertion":     ("instance", "side", "clock", "count", "early", "late", "least", "most"),
     "skew":          ("instance", "direction", "clock", "pairs", "least", "most", "mean", "setup", "hold",
                       "launch", "capture"),
     "end":           (),
@@ -178,10 +185,29 @@ def judge(session, partitions):
                          f"{line['instance']}: pins with neither budget, clock nor constant: {line['names']}")
 
     # Port registers and their skew
+    corner = lines["session"][0]["corner"]
+    insertion_limit = INSERTION_LIMITS.get(corner)
     for instance in instances:
         for side in ("outside", "inside"):
             if not any(line["instance"] == instance and line["side"] == side for line in lines["insertion"]):
                 session.fail(f"insertion {instance} {side}", f"{instance}: no {side} port registers found")
+        for row in lines["insertion"]:
+            if row["instance"] != instance or insertion_limit is None:
+                continue
+            if float(row["most"]) > insertion_limit:
+                session.fail(f"insertion {instance} {row['side']} {row['clock']}",
+                             f"{instance} {row['side']} {row['clock']}: clock arrives at up to {row['most']} ps at "
+                             f"the port registers, against {insertion_limit:.0f} ps")
+        for clock, sides in clock_sides(session, instance).items():
+            skew = side_skew(sides)
+            apart = [line for line in lines["port_side"] if (line["instance"], line["clock"]) == (instance, clock)]
+            if skew is None and not apart:
+                session.fail(f"skew {instance} {clock} sides",
+                             f"{instance} {clock}: port registers on one side only, and no tile port on the other")
+            elif skew is not None and abs(skew) > SKEW_LIMIT:
+                session.fail(f"skew {instance} {clock} means",
+                             f"{instance} {clock}: mean late arrival inside less outside is {skew:.1f} ps, "
+                             f"against {SKEW_LIMIT:.0f} ps")
         for direction in ("in", "out"):
             rows = [line for line in lines["skew"] if (line["instance"], line["direction"]) == (instance, direction)]
             if not rows:
@@ -193,6 +219,31 @@ def judge(session, partitions):
                         session.fail(f"skew {instance} {direction} {row['clock']} {check}",
                                      f"{instance} {direction} {row['clock']}: skew {row['least']} to "
                                      f"{row['most']} ps leaves {check} slack {slack:.1f} ps")
+                widest = pair_skew(row)
+                if ">" not in row["clock"] and abs(widest) > SKEW_LIMIT:
+                    session.fail(f"skew {instance} {direction} {row['clock']} pairs",
+                                 f"{instance} {direction} {row['clock']}: pair skew {widest:.1f} ps from "
+                                 f"{row['launch']} to {row['capture']}, against {SKEW_LIMIT:.0f} ps")
+
+
+def clock_sides(session, instance):
+    """Insertion rows of an instance by clock and side."""
+    found = {}
+    for row in session.lines["insertion"]:
+        if row["instance"] == instance:
+            found.setdefault(row["clock"], {})[row["side"]] = row
+    return found
+
+
+def side_skew(sides):
+    if "inside" not in sides or "outside" not in sides:
+        return None
+    return float(sides["inside"]["late"]) - float(sides["outside"]["late"])
+
+
+def pair_skew(row):
+    least, most = float(row["least"]), float(row["most"])
+    return least if abs(least) > abs(most) else most
 
 
 def limit_keys(value, path=""):
@@ -270,6 +321,53 @@ def budget_rows(session, instance):
     return result
 
 
+def clock_faults(session):
+    return sum(1 for key in session.failures if key.split()[0] in ("insertion", "skew"))
+
+
+def clock_rows(session, instance, insertion_limit):
+    """Arrival rows of one instance, with the insertion verdict of each."""
+    rows = []
+    for clock, sides in sorted(clock_sides(session, instance).items()):
+        for side in ("inside", "outside"):
+            row = sides.get(side)
+            if row is None:
+                continue
+            if insertion_limit is None:
+                verdict = "-"
+            else:
+                verdict = "missed" if float(row["most"]) > insertion_limit else "met"
+            rows.append([instance, clock, side, row["count"], row["early"], row["least"], row["late"], row["most"],
+                         verdict])
+    return rows
+
+
+def skew_rows(session, instance):
+    """Skew of the two sides of one instance, by clock."""
+    lines = session.lines
+    rows = []
+    for clock, sides in sorted(clock_sides(session, instance).items()):
+        skew = side_skew(sides)
+        cells = [instance, clock, "-" if skew is None else f"{skew:.1f}"]
+        widest = []
+        for direction in ("in", "out"):
+            found = [row for row in lines["skew"] if (row["instance"], row["direction"], row["clock"])
+                     == (instance, direction, clock)]
+            widest += [pair_skew(row) for row in found]
+            cells.append(f"{pair_skew(found[0]):.1f}" if found else "-")
+        for direction in ("in", "out"):
+            found = [row for row in lines["port_side"] if (row["instance"], row["direction"], row["clock"])
+                     == (instance, direction, clock)]
+            cells.append(found[0]["ports"] if found else "0")
+        judged = ([] if skew is None else [skew]) + widest
+        if not judged:
+            verdict = "apart" if any(cell != "0" for cell in cells[-2:]) else "one side"
+        else:
+            verdict = "missed" if max(abs(value) for value in judged) > SKEW_LIMIT else "met"
+        rows.append(cells + [verdict])
+    return rows
+
+
 def report(sessions, limits, limit_problems):
     text = ["Flat timing of gpb_tile across its partition instances", ""]
     text.append("1 Sessions")
@@ -283,19 +381,54 @@ def report(sessions, limits, limit_problems):
         rows.append([session.name,
                      checks.get("setup", {}).get("worst", "-"), checks.get("setup", {}).get("total", "-"),
                      checks.get("hold", {}).get("worst", "-"), checks.get("hold", {}).get("total", "-"),
-                     missed, "FAIL" if session.failures else "PASS"])
-    text += table(["Session", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS", "Budget faults", "Result"], rows)
+                     missed, clock_faults(session), "FAIL" if session.failures else "PASS"])
+    text += table(["Session", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS", "Budget faults", "Clock faults",
+                   "Result"], rows)
     text.append("")
     if limits:
-        text.append("Skew or latency limits stand in the limits, which this check does not apply:")
+        text.append("Skew or latency limits stand in the sign-off limits, which this check does not apply:")
         text += [f"  {item}" for item in limits]
-    else:
-        text.append("No clock skew or latency limit stands in the limits of either level, and the Galeras-PB")
-        text.append("specification sets none for port registers, so the register pairs of each hop are judged on")
-        text.append("their setup and hold slack alone.")
     text += [f"  {problem}" for problem in limit_problems]
 
-    for index, session in enumerate(sessions, 2):
+    text += ["", "2 Clock at the port registers", ""]
+    text.append("The port registers of a partition instance are those that its inputs reach and those that drive")
+    text.append("its outputs, on register-to-register paths. Their far side holds the registers of the top or of")
+    text.append("another instance. The skew of the means is the mean late arrival inside less that outside, and the")
+    text.append("pair skew the widest of the hop's register pairs, capture less launch, each midway between its")
+    text.append("early and late arrival. Both are held to the skew limit in every session, and the latest arrival")
+    text.append("on either side to the insertion limit of the corner. Pins whose far side is a tile port are")
+    text.append("counted apart and not judged. The worst figures of each session are given below (ps).")
+    rows = []
+    for session in sessions:
+        corner = session.lines["session"][0]["corner"] if session.lines["session"] else "-"
+        insertion_limit = INSERTION_LIMITS.get(corner)
+        instances = session.lines["instances"][0]["names"].split() if session.lines["instances"] else []
+        means, pairs, late = (None, "-"), (None, "-"), (None, "-")
+        for instance in instances:
+            for clock, sides in clock_sides(session, instance).items():
+                skew = side_skew(sides)
+                if skew is not None and (means[0] is None or abs(skew) > abs(means[0])):
+                    means = (skew, f"{instance} {clock}")
+                for side, row in sides.items():
+                    if late[0] is None or float(row["most"]) > late[0]:
+                        late = (float(row["most"]), f"{instance} {side} {clock}")
+            for row in session.lines["skew"]:
+                if row["instance"] == instance and ">" not in row["clock"]:
+                    widest = pair_skew(row)
+                    if pairs[0] is None or abs(widest) > abs(pairs[0]):
+                        pairs = (widest, f"{instance} {row['direction']} {row['clock']}")
+        apart = sum(int(row["ports"]) for row in session.lines["port_side"])
+        rows.append([session.name,
+                     "-" if means[0] is None else f"{means[0]:.1f}", means[1],
+                     "-" if pairs[0] is None else f"{pairs[0]:.1f}", pairs[1],
+                     "-" if late[0] is None else f"{late[0]:.1f}", late[1],
+                     "-" if insertion_limit is None else f"{insertion_limit:.0f}",
+                     apart, clock_faults(session)])
+    text += table(["Session", "Skew of means", "At", "Pair skew", "At", "Latest arrival", "At", "Insertion limit",
+                   "Tile ports", "Faults"], rows)
+    text.append(f"The skew limit is {SKEW_LIMIT:.0f} ps. Sessions without an insertion limit report the arrivals only.")
+
+    for index, session in enumerate(sessions, 3):
         text += ["", f"{index} {session.name}", ""]
         for line in session.lines["input"]:
             text.append(f"  {line['words']}")
@@ -335,11 +468,20 @@ def report(sessions, limits, limit_problems):
                            "Count", "Not timed", "Result"], budget_rows(session, instance))
             text.append("")
 
-        text.append("Clock insertion delay at the registers of each hop (ps). Outside registers are those of the top")
-        text.append("or of a neighbouring partition across the boundary, inside ones the partition's port registers:")
-        text += table(["Instance", "Side", "Clock", "Registers", "Least", "Most", "Mean"],
-                      [[line["instance"], line["side"], line["clock"], line["count"], line["least"], line["most"],
-                        line["mean"]] for line in session.lines["insertion"]])
+        corner = session.lines["session"][0]["corner"] if session.lines["session"] else "-"
+        insertion_limit = INSERTION_LIMITS.get(corner)
+        text.append("Clock arrival at the port registers of each instance (ps), inside the partition and on the far")
+        text.append("side, early and late:")
+        text += table(["Instance", "Clock", "Side", "Registers", "Early mean", "Earliest", "Late mean", "Latest",
+                       "Insertion"],
+                      [row for instance in instances for row in clock_rows(session, instance, insertion_limit)])
+        text.append("")
+
+        text.append("Skew between the two sides of each instance (ps), of the means and of the widest pair of each")
+        text.append("direction, with the pins whose far side is a tile port:")
+        text += table(["Instance", "Clock", "Skew of means", "Pair skew in", "Pair skew out", "Tile ports in",
+                       "Tile ports out", "Skew"],
+                      [row for instance in instances for row in skew_rows(session, instance)])
         text.append("")
 
         text.append("Skew of each hop's register pairs (ps), capture less launch, each midway between its early and")

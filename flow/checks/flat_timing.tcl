@@ -419,6 +419,7 @@ foreach instance $instances {
     set outputs [get_pins -of_objects [get_cells $instance] -filter "direction == output"]
     set pairs {}
     set captured {}
+    set tile_ports {}
     foreach {direction pins} [list in $inputs out $outputs] {
         foreach side {max min} {
             set file $output/$session/$instance.$direction.$side.txt
@@ -440,6 +441,11 @@ foreach instance $instances {
                 if {$start_cell in {input output} || $end_cell in {input output}
                     || ![dict exists $registers $launch] || ![dict exists $registers $capture]} {
                     incr ports
+                    if {$start_cell in {input output}} {
+                        dict set tile_ports [list $direction $start $capture] 1
+                    } elseif {$end_cell in {input output}} {
+                        dict set tile_ports [list $direction $end $launch] 1
+                    }
                     continue
                 }
                 dict set pairs [list $direction $launch $capture] $check $slack
@@ -476,6 +482,20 @@ foreach instance $instances {
         }
     }
 
+    # Tile ports on the far side, by the clock of the register facing them
+    set facing {}
+    foreach key [dict keys $tile_ports] {
+        lassign $key direction port register
+        set clock [expr {[dict exists $registers $register] ? [lindex [dict get $registers $register] 0] : "-"}]
+        dict set facing [list $direction $clock] ports $port 1
+        dict set facing [list $direction $clock] registers $register 1
+    }
+    foreach key [lsort [dict keys $facing]] {
+        lassign $key direction clock
+        puts $record [format "port_side %s %s %s %d %d" $instance $direction $clock \
+                          [dict size [dict get $facing $key ports]] [dict size [dict get $facing $key registers]]]
+    }
+
     # Insertion delay at the registers on either side of the boundary
     set sides {}
     dict for {key slacks} $pairs {
@@ -497,8 +517,8 @@ foreach instance $instances {
             set times [dict get $by_clock $clock]
             set least [tcl::mathfunc::min {*}[lmap time $times { lindex $time 0 }]]
             set most  [tcl::mathfunc::max {*}[lmap time $times { lindex $time 1 }]]
-            set mean  [expr {([mean_of $times 0] + [mean_of $times 1]) / 2}]
-            puts $record [format "insertion %s %s %s %d %.1f %.1f %.1f" $instance $side $clock [llength $times] $least $most $mean]
+            puts $record [format "insertion %s %s %s %d %.1f %.1f %.1f %.1f" $instance $side $clock [llength $times] \
+                              [mean_of $times 0] [mean_of $times 1] $least $most]
         }
     }
 
