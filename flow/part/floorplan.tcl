@@ -78,6 +78,13 @@ if {$height < $min_height} {
 
 set rows  [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($width / $site_width))}]
+puts [format "floorplan: %d rows of %d sites needed at %.0f%%, frozen at %d rows of %d sites" \
+          $rows $sites [expr {100 * $target_utilization}] $frozen_rows $frozen_sites]
+if {$rows > $frozen_rows || $sites > $frozen_sites} {
+    error "floorplan: the netlist needs more than the frozen outline"
+}
+set rows  $frozen_rows
+set sites $frozen_sites
 
 # The core stops short of the east edge, so that the supply straps end clear
 # of the pins there.

@@ -22,6 +22,12 @@ set macro_halo          1.0
 set pin_channel         8.0
 set pin_clearance       1.0
 
+# The outline was frozen with the RTL at 3,452 sites by 409 rows of core
+# (187.408 x 110.430 um of die), which the tile's pair rows and the sign-off
+# goal of 20,700 um2 are built on. The sizing below must fit inside it.
+set frozen_sites        3452
+set frozen_rows         409
+
 # -----------------------------------------------------------------------------
 # Placement and scan
 # -----------------------------------------------------------------------------
