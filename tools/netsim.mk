@@ -125,7 +125,9 @@ netsim: scan-shift-part scan-shift-tile reset-sim-part reset-sim-tile
 # -----------------------------------------------------------------------------
 # Each check must refuse a faulty copy of the netlist: the trace and the
 # shift a chain with one scan input tied low, judged against the lengths of
-# the sound netlist, and the reset run a control output whose flop takes X.
+# the sound netlist, the trace also a copy with chains 0 and 1 joined into
+# one past its bar of 2,000 flops, and the reset run a control output whose
+# flop takes X.
 NETSIM_X_PORT_part := cell_valid
 NETSIM_X_PORT_tile := egr_req_ready[2]
 
@@ -136,8 +138,10 @@ define netsim_fails
 	@$(NETSIM_TRACE) --top $(2) $(3) --plusargs $(NETSIM_DIR)/$(1)/fails/chains.f > $(NETSIM_DIR)/$(1)/fails/sound.log \
 	  || { echo "netsim-fails-$(1): the sound netlist does not trace"; exit 1; }
 	@$(NETSIM_BREAK) $(3) --top $(2) --tie-scan-input --output $(NETSIM_DIR)/$(1)/fails/broken_chain.v
+	@$(NETSIM_BREAK) $(3) --top $(2) --join-chains --output $(NETSIM_DIR)/$(1)/fails/joined_chains.v
 	@$(NETSIM_BREAK) $(3) --top $(2) --unknown-output '$(NETSIM_X_PORT_$(1))' --output $(NETSIM_DIR)/$(1)/fails/unknown.v
 	$(call netsim_refuse,trace of a broken chain ($(1)),$(NETSIM_TRACE) --top $(2) $(NETSIM_DIR)/$(1)/fails/broken_chain.v $(wordlist 2,9,$(3)) > $(NETSIM_DIR)/$(1)/fails/trace.log,$(NETSIM_DIR)/$(1)/fails/trace.log,^scan_chains: FAIL)
+	$(call netsim_refuse,trace of two joined chains ($(1)),$(NETSIM_TRACE) --top $(2) $(NETSIM_DIR)/$(1)/fails/joined_chains.v $(wordlist 2,9,$(3)) > $(NETSIM_DIR)/$(1)/fails/joined.log,$(NETSIM_DIR)/$(1)/fails/joined.log,^scan_chains: FAIL: chain 0 holds [0-9]* flops. more than 2000)
 	$(call netsim_list,$(NETSIM_DIR)/$(1)/fails/scan.f,$(NETSIM_DIR)/$(1)/fails/broken_chain.v $(wordlist 2,9,$(3)),$(NETSIM_TB)/gpb_scan_check.sv $(NETSIM_TB)/$(2)_scan_tb.sv)
 	$(call netsim_refuse,scan shift of a broken chain ($(1)),$(call netsim_passes,$(NETSIM_DIR)/$(1)/fails/scan.f,$(2)_scan_tb,$(NETSIM_DIR)/$(1)/fails/scan.log,SCAN SHIFT PASS,-f $(NETSIM_DIR)/$(1)/fails/chains.f),$(NETSIM_DIR)/$(1)/fails/scan.log,^SCAN chain.*FAIL)
 	$(call netsim_list,$(NETSIM_DIR)/$(1)/fails/reset.f,$(NETSIM_DIR)/$(1)/fails/unknown.v $(wordlist 2,9,$(3)),$(NETSIM_TB)/gpb_x_judge.sv $(NETSIM_TB)/$(2)_reset_tb.sv)
