@@ -70,17 +70,20 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# The chains carry no data in this mode, and some chain ends join a tile
-# port directly, so their ports leave the partition little of the cycle.
-# None is left untimed here.
-set_input_delay  {*}$core -max 750  [get_ports {scan_in[0]}]
-set_input_delay  {*}$core -min 0    [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 750  [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0    [get_ports {scan_out[0]}]
-set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[1]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[1]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[1]}]
+# The chains carry no data in this mode. Every chain meets tile scan ports
+# at both ends, up to 530 um away along the spine, so its ports leave the
+# partition 170 ps of the clk cycle, enough for the first and last flops,
+# which stand beside the pins. None is left untimed here.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core -max 800  $core_scan_inputs
+set_input_delay  {*}$core -min 0    $core_scan_inputs
+set_output_delay {*}$core -max 800  $core_scan_outputs
+set_output_delay {*}$core -min 0    $core_scan_outputs
+set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[3]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 3000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[3]}]
 
 # -----------------------------------------------------------------------------
 # Static inputs

@@ -37,7 +37,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fake*]
 source /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
-# clk: scan chain 0 and the ports of the core domain
+# clk: scan chains 0 to 2 and the ports of the core domain
 # -----------------------------------------------------------------------------
 set core     [at_mean_arrival clk]
 set commands [get_ports {arr_data* wr_* rd_* lw_* fr_credit* core_reset}]
@@ -53,11 +53,11 @@ set_output_delay {*}$core -max 4000 $results
 set_output_delay {*}$core -min 0    $results
 
 # -----------------------------------------------------------------------------
-# ring_clk: scan chain 1 and the register ring
+# ring_clk: scan chain 3 and the register ring
 # -----------------------------------------------------------------------------
 set ring         [at_mean_arrival ring_clk]
-set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_out_ready ring_reset scan_in[1]}]
-set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out[1]}]
+set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_out_ready ring_reset scan_in[3]}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out[3]}]
 
 # The last partition of the ring takes its ring inputs straight from the
 # tile's ports and drives the tile's ring outputs, so the outside of these
@@ -71,14 +71,16 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # -----------------------------------------------------------------------------
 # Chain ends
 # -----------------------------------------------------------------------------
-# Some chain ends join a tile scan port directly, whose own budget is 4.0 ns,
+# Every chain meets tile scan ports at both ends, whose own budget is 4.0 ns,
 # so the partition keeps less of the cycle at its scan ports.
-set_input_delay  {*}$core -max 6000 [get_ports {scan_in[0]}]
-set_input_delay  {*}$core -min 0    [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 6000 [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0    [get_ports {scan_out[0]}]
-set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 6000 [get_ports {scan_out[1]}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core -max 6000 $core_scan_inputs
+set_input_delay  {*}$core -min 0    $core_scan_inputs
+set_output_delay {*}$core -max 6000 $core_scan_outputs
+set_output_delay {*}$core -min 0    $core_scan_outputs
+set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 6000 [get_ports {scan_out[3]}]
 
 # -----------------------------------------------------------------------------
 # Static inputs

@@ -72,12 +72,26 @@ set_output_delay {*}$outside -min 0   $cell_outputs
 # -----------------------------------------------------------------------------
 # The scan ports carry no functional data. Half a period keeps their short
 # paths to and from the chain ends timed, setup and hold, without an exception.
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay  {*}$outside -max 500 $core_scan_inputs
-set_input_delay  {*}$outside -min 0   $core_scan_inputs
-set_output_delay {*}$outside -max 500 $core_scan_outputs
-set_output_delay {*}$outside -min 0   $core_scan_outputs
+# The partitions' chains run from the north edge to their partition and on to
+# the south edge with no top flop between, across up to 530 um of spine, so
+# their ports take 400 ps.
+set top_scan_inputs   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set top_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$outside -max 500 $top_scan_inputs
+set_input_delay  {*}$outside -min 0   $top_scan_inputs
+set_output_delay {*}$outside -max 500 $top_scan_outputs
+set_output_delay {*}$outside -min 0   $top_scan_outputs
+
+set part_scan_inputs  [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+                                  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+                                  scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
+set part_scan_outputs [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+                                  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]
+                                  scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
+set_input_delay  {*}$outside -max 400 $part_scan_inputs
+set_input_delay  {*}$outside -min 0   $part_scan_inputs
+set_output_delay {*}$outside -max 400 $part_scan_outputs
+set_output_delay {*}$outside -min 0   $part_scan_outputs
 
 # -----------------------------------------------------------------------------
 # ring_clk: register ring, north edge
@@ -89,11 +103,15 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 1600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# Chain 3 holds the ring_clk flops.
-set_input_delay  {*}$ring_outside -max 2000 [get_ports {scan_in[3]}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[3]}]
-set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[3]}]
+# Chains 32 to 40 hold the ring_clk flops.
+set ring_scan_inputs  [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39]
+                                  scan_in[40]}]
+set ring_scan_outputs [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39]
+                                  scan_out[40]}]
+set_input_delay  {*}$ring_outside -max 2000 $ring_scan_inputs
+set_input_delay  {*}$ring_outside -min 0    $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_scan_outputs
 
 # -----------------------------------------------------------------------------
 # Asynchronous reset pins

@@ -46,23 +46,31 @@ set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # -----------------------------------------------------------------------------
-# clk: data and chains 0 to 2
+# clk: data and chains 0 to 31
 # -----------------------------------------------------------------------------
 set core_inputs [get_ports {ing_valid[*] ing_qid[*] ing_cell[*] egr_req_valid[*] egr_req_queue[*]
-                            scan_in[0] scan_in[1] scan_in[2]}]
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+                            scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+                            scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
 set core_outputs [get_ports {ing_credit[*] egr_req_ready[*] egr_req_avail[*] egr_cell_valid[*]
                              egr_cell_done[*] egr_cell_data[*] egr_cell_error[*]
-                             scan_out[0] scan_out[1] scan_out[2]}]
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+                             scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]
+                             scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
 set_input_delay  {*}$outside -max 4000 $core_inputs
 set_input_delay  {*}$outside -min 0    $core_inputs
 set_output_delay {*}$outside -max 4000 $core_outputs
 set_output_delay {*}$outside -min 0    $core_outputs
 
 # -----------------------------------------------------------------------------
-# ring_clk: register ring and chain 3
+# ring_clk: register ring and chains 32 to 40
 # -----------------------------------------------------------------------------
-set ring_inputs  [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[3]}]
-set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[3]}]
+set ring_inputs  [get_ports {ring_in_valid ring_in_data[*] ring_out_ready
+                             scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40]}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]
+                             scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]}]
 set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs

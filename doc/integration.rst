@@ -156,7 +156,8 @@ The tile is a rectangle of 475.092 x 594.270 um less a south-west notch of 118.8
 pipeline's TCAM. The LEF gives the bounding box as its size and covers the rest of the L shape with
 obstructions, so the notch stays open to the chip's placer and router.
 
-The signal pins sit on two edges, on the vertical layers M5 and M7, as given below.
+The signal pins sit on two edges, on the vertical layers M5 and M7, as given below for the routed
+tile of tile-route-6.
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +168,11 @@ The signal pins sit on two edges, on the vertical layers M5 and M7, as given bel
      - Ports
    * - North
      - 189.5 to 285.6
-     - 1,153
+     - 1,190
      - ingress, ring, clocks, resets, ``scan_en`` and ``scan_in``
    * - South, east of the notch
-     - 137.4 to 337.7
-     - 1,060
+     - 137.3 to 337.7
+     - 1,097
      - egress and ``scan_out``
 
 The position and layer of every pin, in order along its edge, are given in the Galeras-PB pin
@@ -279,16 +280,19 @@ port is 0 ps. The budgets in mode ``func`` are listed below.
    * - ``egr_cell_valid``, ``egr_cell_done``, ``egr_cell_data``, ``egr_cell_error``
      - ``clk``
      - 520 ps output delay
-   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
      - 500 ps
+   * - ``scan_in[31:8]``, ``scan_out[31:8]``
+     - ``clk``
+     - 400 ps
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
      - ``ring_clk``
      - 1.6 ns input delay
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 1.6 ns output delay
-   * - ``scan_in[3]``, ``scan_out[3]``
+   * - ``scan_in[40:32]``, ``scan_out[40:32]``
      - ``ring_clk``
      - 2.0 ns
 
@@ -305,40 +309,41 @@ them.
 6 Scan
 ======
 
-The tile has four full-scan chains, which the chip connects to its tester ports. ``scan_en`` high
+The tile has 41 full-scan chains, which the chip connects to its tester ports. ``scan_en`` high
 selects shift in every scan flip-flop and opens every clock gate. Both clock ports then carry the
-tester clock of mode ``shift``. The chains are listed below, with their lengths in the routed
-netlist.
+tester clock of mode ``shift``. Every scan input is on the north edge and every scan output on the
+south edge. The chains are listed below, with their lengths in the routed netlists of run
+tile-route-6, where p is the partition (``u_part0`` to ``u_part7``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
+   * - Chains
      - Clock
-     - Flip-flops
+     - Flip-flops, each
      - Contents, in shift order
-   * - 0
+   * - 0 to 7
      - ``clk``
-     - 12,075
-     - top flip-flops on ``clk``
-   * - 1
+     - 1,509 or 1,510 (12,075 in all)
+     - top flip-flops on ``clk``, one column of the top each, from west to east
+   * - 8 + 3p to 10 + 3p
      - ``clk``
-     - 19,068
-     - ``clk`` chains of ``u_part0`` to ``u_part3``
-   * - 2
-     - ``clk``
-     - 19,068
-     - ``clk`` chains of ``u_part4`` to ``u_part7``
-   * - 3
+     - 1,589
+     - the three ``clk`` chains of partition p
+   * - 32 + p
      - ``ring_clk``
-     - 1,745
-     - ``ring_clk`` chains of ``u_part0`` to ``u_part7``, then the top flip-flops on ``ring_clk``
+     - 195
+     - the ``ring_clk`` chain of partition p
+   * - 40
+     - ``ring_clk``
+     - 185
+     - top flip-flops on ``ring_clk``
 
-The longest chain takes 19,068 shift cycles, or 190.7 us at the 100 MHz tester clock. The chains
-do not cross between clocks, so no lockup latch is needed inside the tile. The paths between the
-two clocks are not timed for capture, because the clocks are asynchronous in mode ``func``, so a
-test pattern should pulse one clock per capture or treat the flip-flops at the crossings as
-unknown.
+The longest chain takes 1,589 shift cycles, or 15.9 us at the 100 MHz tester clock. The chains
+are shifted in parallel, so a pattern needs no more. The chains do not cross between clocks, so no
+lockup latch is needed inside the tile. The paths between the two clocks are not timed for
+capture, because the clocks are asynchronous in mode ``func``, so a test pattern should pulse one
+clock per capture or treat the flip-flops at the crossings as unknown.
 
 7 Open items
 ============

@@ -150,12 +150,12 @@ The ports of the top level are listed below. Port i (ingress) and port e (egress
      - scan shift enable, 0 in mode ``func``
    * - ``scan_in``
      - in
-     - 4
+     - 41
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 4
+     - 41
      -
      - scan chain outputs
 
@@ -163,10 +163,10 @@ Queue q belongs to egress port e = q / (``NUM_QUEUES``/4) and has the local inde
 q mod (``NUM_QUEUES``/4) there. With 8 queues, port 0 owns queues 0 and 1 and port 3 owns queues 6
 and 7.
 
-Scan chain 0 holds the top flip-flops on ``clk``, chain 1 the ``clk`` chains of ``u_part0`` to
-``u_part3``, chain 2 those of ``u_part4`` to ``u_part7``, and chain 3 the top flip-flops on
-``ring_clk`` followed by the ``ring_clk`` chains of the eight partitions. ``scan_out[0]`` is tied to
-0 in the RTL until the chains are stitched.
+Scan chains 0 to 7 hold the top flip-flops on ``clk`` and chain 40 those on ``ring_clk``. Chain
+8 + 3p + c is chain c of partition p (``clk``) and chain 32 + p is its ``ring_clk`` chain, as the
+Galeras-PB specification, section 3.2, lists them. ``scan_out[7:0]`` and ``scan_out[40]`` are tied
+to 0 in the RTL until the chains are stitched.
 
 3 Ingress
 =========
@@ -826,11 +826,11 @@ name one of its own banks (global bank 2P or 2P+1, with P = ``part_id``).
      - scan shift enable, which reaches only the clock gates and the scan flip-flops
    * - ``scan_in``
      - in
-     - 2
-     - chain 0 on ``clk``, chain 1 on ``ring_clk``
+     - 4
+     - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
    * - ``scan_out``
      - out
-     - 2
+     - 4
      - tied to 0 in the RTL until the chains are stitched
 
 9.2 Commands and timing

@@ -46,8 +46,8 @@ module gpb_part (
 
   // Scan
   input  logic          scan_en,
-  input  logic [1:0]    scan_in,
-  output logic [1:0]    scan_out
+  input  logic [3:0]    scan_in,
+  output logic [3:0]    scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -111,8 +111,9 @@ module gpb_part (
   assign ring_node_reset = ~ring_reset_n;
   assign node_id         = {1'b0, part_id_ring} + 4'd1;
 
-  // Chains are stitched after placement.
-  assign scan_out = 2'b00;
+  // Chains 0 to 2 on clk and chain 3 on ring_clk are stitched after
+  // placement.
+  assign scan_out = 4'b0000;
 
   // ---------------------------------------------------------------------------
   // Check bits of every arrival lane

@@ -34,8 +34,8 @@ module gpb_tile
   input  logic                                      ring_out_ready,
 
   input  logic                                      scan_en,
-  input  logic [3:0]                                scan_in,
-  output logic [3:0]                                scan_out
+  input  logic [40:0]                               scan_in,
+  output logic [40:0]                               scan_out
 );
 
   localparam int QW          = $clog2(NUM_QUEUES);
@@ -190,7 +190,6 @@ module gpb_tile
   logic [1:0]           part_cell_tag   [PARTITIONS];
   logic [CELL_BITS-1:0] part_cell_data  [PARTITIONS];
   logic                 part_cell_error [PARTITIONS];
-  logic [1:0]           part_scan_out   [PARTITIONS];
 
   // Ring links: 0 leaves the top node, P+1 leaves partition P
   logic                 ring_link_valid [PARTITIONS+1];
@@ -233,8 +232,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[1]),
     .ring_out_ready (ring_link_ready[1]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[3], scan_in[1]}),
-    .scan_out       (part_scan_out[0])
+    .scan_in        ({scan_in[32], scan_in[10:8]}),
+    .scan_out       ({scan_out[32], scan_out[10:8]})
   );
 
   gpb_part u_part1 (
@@ -271,8 +270,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[2]),
     .ring_out_ready (ring_link_ready[2]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[0][1], part_scan_out[0][0]}),
-    .scan_out       (part_scan_out[1])
+    .scan_in        ({scan_in[33], scan_in[13:11]}),
+    .scan_out       ({scan_out[33], scan_out[13:11]})
   );
 
   gpb_part u_part2 (
@@ -309,8 +308,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[3]),
     .ring_out_ready (ring_link_ready[3]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[1][1], part_scan_out[1][0]}),
-    .scan_out       (part_scan_out[2])
+    .scan_in        ({scan_in[34], scan_in[16:14]}),
+    .scan_out       ({scan_out[34], scan_out[16:14]})
   );
 
   gpb_part u_part3 (
@@ -347,8 +346,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[4]),
     .ring_out_ready (ring_link_ready[4]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[2][1], part_scan_out[2][0]}),
-    .scan_out       (part_scan_out[3])
+    .scan_in        ({scan_in[35], scan_in[19:17]}),
+    .scan_out       ({scan_out[35], scan_out[19:17]})
   );
 
   gpb_part u_part4 (
@@ -385,8 +384,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[5]),
     .ring_out_ready (ring_link_ready[5]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[3][1], scan_in[2]}),
-    .scan_out       (part_scan_out[4])
+    .scan_in        ({scan_in[36], scan_in[22:20]}),
+    .scan_out       ({scan_out[36], scan_out[22:20]})
   );
 
   gpb_part u_part5 (
@@ -423,8 +422,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[6]),
     .ring_out_ready (ring_link_ready[6]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[4][1], part_scan_out[4][0]}),
-    .scan_out       (part_scan_out[5])
+    .scan_in        ({scan_in[37], scan_in[25:23]}),
+    .scan_out       ({scan_out[37], scan_out[25:23]})
   );
 
   gpb_part u_part6 (
@@ -461,8 +460,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[7]),
     .ring_out_ready (ring_link_ready[7]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[5][1], part_scan_out[5][0]}),
-    .scan_out       (part_scan_out[6])
+    .scan_in        ({scan_in[38], scan_in[28:26]}),
+    .scan_out       ({scan_out[38], scan_out[28:26]})
   );
 
   gpb_part u_part7 (
@@ -499,8 +498,8 @@ module gpb_tile
     .ring_out_data  (ring_link_data[8]),
     .ring_out_ready (ring_link_ready[8]),
     .scan_en        (scan_en),
-    .scan_in        ({part_scan_out[6][1], part_scan_out[6][0]}),
-    .scan_out       (part_scan_out[7])
+    .scan_in        ({scan_in[39], scan_in[31:29]}),
+    .scan_out       ({scan_out[39], scan_out[31:29]})
   );
 
   // ---------------------------------------------------------------------------
@@ -621,12 +620,12 @@ module gpb_tile
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // Chain 0 and the head of chain 3 hold top flops, which are stitched after
-  // synthesis, so chain 0 is tied off here.
-  assign scan_out[0] = 1'b0;
-  assign scan_out[1] = part_scan_out[3][0];
-  assign scan_out[2] = part_scan_out[7][0];
-  assign scan_out[3] = part_scan_out[7][1];
+  // Each partition's chains have ports of their own: chains 8+3p to 10+3p
+  // on clk and chain 32+p on ring_clk belong to partition p. Chains 0 to 7 and
+  // 40 hold the top flops, which are stitched after synthesis, so they are
+  // tied off here.
+  assign scan_out[7:0] = '0;
+  assign scan_out[40]  = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -82,8 +82,8 @@ input_ns  = [0.0, 0.65]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name      = "ring_*"

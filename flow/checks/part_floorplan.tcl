@@ -185,8 +185,14 @@ proc chain_step {net out} {
     return ""
 }
 
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} { incr chain_count }
+}
+if {$chain_count != 4} { fault "$chain_count scan inputs, not the four of chains 0 to 3" }
+
 set chained 0
-foreach chain {0 1} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set out   [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set count 0

@@ -389,6 +389,8 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--plusargs', help='file of plusargs with the length and inversion of each chain')
     parser.add_argument('--list', help='file with the flops of each chain in shift order')
+    parser.add_argument('--max-length', type=int, default=2000,
+                        help='most flops on one chain (default 2000)')
     args = parser.parse_args()
 
     try:
@@ -414,6 +416,8 @@ def main():
                 errors.append(f'chain {index} from {start} ends on {chain["end"]}, not {expected_end}')
             if chain['length'] == 0:
                 errors.append(f'chain {index} holds no flop')
+            if chain['length'] > args.max_length:
+                errors.append(f'chain {index} holds {chain["length"]} flops, more than {args.max_length}')
             results.append((index, chain))
     except (NetlistError, OSError, ValueError) as error:
         print(f'scan_chains: FAIL: {error}')

@@ -242,20 +242,24 @@ proc reaches {net iterm_or_bterm} {
 
 set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
 if {$plain} { fault "$plain flops are not scan flops" }
-# The top's part of chain 0 starts at scan_in[0], that of chain 3 behind the
-# ring chain of u_part7; both end on their scan_out port.
-set starts [list 0 clk [[$block findBTerm {scan_in[0]}] getNet] \
-                 3 ring_clk [[[$block findInst u_part7] findITerm {scan_out[1]}] getNet]]
-foreach {chain clock start} $starts {
+# The top's flops stand on chains 0 to 7 (clk) and 40 (ring_clk), each from
+# its scan input to its scan output; the partitions' chains are traced from
+# the netlist.
+foreach {clock chains} {clk {0 1 2 3 4 5 6 7} ring_clk {40}} {
     set flops 0
     foreach cell [all_registers -clock $clock -edge_triggered] {
         if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { incr flops }
     }
-    lassign [chain_length $start] length last net
-    puts "check: chain $chain holds $length of $flops top $clock flops"
-    if {$length != $flops} { fault "chain $chain holds $length flops, the top has $flops on $clock" }
-    if {$last ne "" && [string match *.metastable* [$last getName]]} { fault "chain $chain ends on a synchronizer's first stage" }
-    if {![reaches $net [$block findBTerm "scan_out\[$chain\]"]]} { fault "chain $chain does not end on scan_out\[$chain\]" }
+    set chained 0
+    foreach chain $chains {
+        lassign [chain_length [[$block findBTerm "scan_in\[$chain\]"] getNet]] length last net
+        puts "check: chain $chain holds $length top $clock flops"
+        incr chained $length
+        if {$length == 0} { fault "chain $chain holds no flop" }
+        if {$last ne "" && [string match *.metastable* [$last getName]]} { fault "chain $chain ends on a synchronizer's first stage" }
+        if {![reaches $net [$block findBTerm "scan_out\[$chain\]"]]} { fault "chain $chain does not end on scan_out\[$chain\]" }
+    }
+    if {$chained != $flops} { fault "chains [join $chains {, }] hold $chained flops, the top has $flops on $clock" }
 }
 
 if {$faults} {

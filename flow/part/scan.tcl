@@ -102,23 +102,58 @@ proc first_stage {inst domain} {
 }
 
 # -----------------------------------------------------------------------------
-# Stitching
+# Chain order
 # -----------------------------------------------------------------------------
-# Flops are taken in bands of rows, east to west and back, so that each link of
-# a chain is short. Chain 0 holds the clk flops and chain 1 the ring_clk flops;
-# both end on their scan_out port.
-set dbu  [$block getDefUnits]
-set band [expr {round($scan_band * $dbu)}]
+# Flops are taken in bands of rows, east to west and back. An even number of
+# bands brings the chain back to the east edge, where its pins are. The
+# bands run toward the middle of the edge, so the last flop, whose path to
+# scan_out is the tighter in the functional mode, lies next to the pins.
+set dbu    [$block getDefUnits]
+set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 
-foreach domain $domains chain {0 1} {
-    set placed {}
-    foreach inst [dict get $flops $domain] {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend placed [list $row $key $inst]
+proc chain_order {insts} {
+    global dbu middle scan_band
+    set low  [lindex [[lindex $insts 0] getLocation] 1]
+    set high $low
+    foreach inst $insts {
+        set y [lindex [$inst getLocation] 1]
+        set low  [expr {min($low, $y)}]
+        set high [expr {max($high, $y)}]
     }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
+    set height [expr {$high - $low + 1}]
+    set bands  [expr {max(2, 2 * round($height / (2.0 * $scan_band * $dbu)))}]
+    set upward [expr {$low + $high < 2 * $middle}]
+    set placed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {min($bands - 1, ($y - $low) * $bands / $height)}]
+        if {!$upward} { set band [expr {$bands - 1 - $band}] }
+        lappend placed [list $band [expr {$band % 2 ? $x : -$x}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }
+}
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+# The clk flops are cut by height into three stripes whose counts differ by
+# one at most, chains 0 to 2 from south to north, and the ring_clk flops form
+# chain 3.
+set by_height [lsort -integer -index 0 [lmap inst [dict get $flops clk] {
+    list [lindex [$inst getLocation] 1] $inst
+}]]
+set clk_flops [llength $by_height]
+set chains    {}
+set first     0
+foreach chain {0 1 2} {
+    set next [expr {($chain + 1) * $clk_flops / 3}]
+    lappend chains $chain clk [lmap entry [lrange $by_height $first $next-1] { lindex $entry 1 }]
+    set first $next
+}
+lappend chains 3 ring_clk [dict get $flops ring_clk]
+
+foreach {chain domain insts} $chains {
+    set order [chain_order $insts]
 
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [first_stage [lindex $order $last] $domain]} {
@@ -128,15 +163,14 @@ foreach domain $domains chain {0 1} {
         set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
     }
 
-    set scan_in  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous $scan_in
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The RTL ties the scan outputs low behind a port buffer, which now takes
-    # the end of the chain; the tie cell goes once nothing reads it.
+    # The RTL ties the scan outputs low behind port buffers, which now take
+    # the ends of the chains; the tie cell goes once nothing reads it.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set buffer   ""
     foreach iterm [$port_net getITerms] {

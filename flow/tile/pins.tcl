@@ -65,8 +65,8 @@ foreach port {0 1} {
     lappend north ing_valid\[$port\] {*}[bus_bits ing_qid [expr {$port * $qid_bits}] $qid_bits] \
         {*}[bus_bits ing_cell [expr {$port * $cell_bits}] $cell_bits] ing_credit\[$port\]
 }
-lappend north rst_n clk scan_en scan_in\[0\] scan_in\[1\] scan_in\[2\]
-lappend north ring_clk ring_rst_n scan_in\[3\] ring_in_valid {*}[bus_bits ring_in_data 0 $ring_bits] \
+lappend north rst_n clk scan_en {*}[bus_bits scan_in 0 32]
+lappend north ring_clk ring_rst_n {*}[bus_bits scan_in 32 9] ring_in_valid {*}[bus_bits ring_in_data 0 $ring_bits] \
     ring_in_ready ring_out_valid {*}[bus_bits ring_out_data 0 $ring_bits] ring_out_ready
 foreach port {2 3} {
     lappend north ing_valid\[$port\] {*}[bus_bits ing_qid [expr {$port * $qid_bits}] $qid_bits] \
@@ -82,7 +82,7 @@ place_pin_row $north $die_height [expr {$spine_west + 2}] [expr {$spine_east - 2
 set south {}
 foreach port {0 1 2 3} {
     if {$port == 2} {
-        lappend south {*}[bus_bits scan_out 0 4]
+        lappend south {*}[bus_bits scan_out 0 [bus_width scan_out]]
     }
     lappend south egr_req_valid\[$port\] {*}[bus_bits egr_req_queue [expr {$port * $queue_bits}] $queue_bits] \
         egr_req_ready\[$port\] {*}[bus_bits egr_req_avail [expr {$port * $queues_a_port}] $queues_a_port] \

@@ -61,29 +61,36 @@ puts "scan: $swapped flops swapped, [llength $names(clk)] on clk, [llength $name
 global_placement -density $placement_density
 
 # -----------------------------------------------------------------------------
-# Stitching
+# Chain order
 # -----------------------------------------------------------------------------
 # Flops in bands of rows from the north edge, where the scan inputs are,
-# alternately east and west. A chain must not end on the first stage of a
-# synchronizer, so such a flop moves one place up from the end.
-proc chain_order {names} {
+# alternately east and west, so that a chain ends at the south edge beside
+# its scan output. A chain must not end on the first stage of a
+# synchronizer, so the last flop that is none moves to the end.
+proc chain_order {insts} {
     global block scan_band
     set band [ord::microns_to_dbu $scan_band]
     set top  [[$block getDieArea] yMax]
     set placed {}
-    foreach name $names {
-        set inst [$block findInst $name]
+    foreach inst $insts {
         lassign [$inst getLocation] x y
         set row [expr {($top - $y) / $band}]
         lappend placed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
-    if {[llength $order] > 1 && [string match *.metastable* [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match *.metastable* [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
     }
     return $order
 }
 
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
 # The chain from the net of a scan input through the flops; returns the net
 # that the last flop drives
 proc stitch {net order} {
@@ -98,46 +105,68 @@ proc stitch {net order} {
     return $net
 }
 
-# Chain 0: the top's clk flops, from scan_in[0] to scan_out[0]. The RTL ties
-# scan_out[0] low; its driver goes and the port joins the last flop's net.
-set order [chain_order $names(clk)]
-set last  [stitch [[$block findBTerm {scan_in[0]}] getNet] $order]
-set port  [$block findBTerm {scan_out[0]}]
-set tied  [$port getNet]
-foreach iterm [$tied getITerms] {
-    if {![$iterm isOutputSignal]} {
-        error "scan: scan_out\[0\] is read inside the tile"
+# A net that nothing reads any more goes with the buffers and tie cells that
+# drove it.
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
     }
-    set driver [$iterm getInst]
-    $iterm disconnect
-    set used 0
-    foreach output [$driver getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set used 1 }
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {^(BUF|HB|TIE)} [[$inst getMaster] getName]]} {
+            error "scan: [$net getName] is driven by [$inst getName], which is no buffer or tie cell"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
     }
-    if {!$used} {
-        odb::dbInst_destroy $driver
-    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_unread $input }
 }
-$port connect $last
-odb::dbNet_destroy $tied
-puts "scan: chain 0, [llength $order] flops, ends on [[lindex $order end] getName]"
 
-# Chain 3: the partitions' ring chains, which the RTL runs from scan_in[3]
-# through u_part0 to u_part7 and on to scan_out[3], and then the top's
-# ring_clk flops. Their stitch sits between u_part7 and the port, so the
-# partitions' scan inputs stay as the RTL has them.
-set order    [chain_order $names(ring_clk)]
-set port     [$block findBTerm {scan_out[3]}]
-set part_out [[[$block findInst u_part7] findITerm {scan_out[1]}] getNet]
-if {[$port getNet] ne $part_out} {
-    error "scan: scan_out\[3\] is not on u_part7/scan_out\[1\]"
+# The RTL ties the scan outputs of the top's chains low. The port leaves its
+# tie net, which then goes, and joins the last flop's net. A net that kept
+# the port's name would be joined to the port again by a netlist writer that
+# does not escape it.
+proc end_chain {chain net} {
+    global block
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isInputSignal]} { error "scan: scan_out\[$chain\] is read inside the tile" }
+    }
+    $port disconnect
+    $port connect $net
+    remove_unread $tied
 }
-# The net that stays on u_part7 still bears the port's name, which a netlist
-# writer that does not escape it would join to the port: it is renamed.
-$port disconnect
-$part_out rename scan_chain3_part7_out
-set last [stitch $part_out $order]
-$port connect $last
-puts "scan: chain 3, [llength $order] top flops behind u_part7, ends on [[lindex $order end] getName]"
+
+# Chains 0 to 7: the top's clk flops, cut from west to east into columns
+# whose counts differ by one at most, each from its scan input on the north
+# edge to its scan output on the south edge. Chain 40: the top's ring_clk
+# flops. The partitions' chains keep the ports that the RTL gives them.
+set by_column [lsort -integer -index 0 [lmap name $names(clk) {
+    set inst [$block findInst $name]
+    list [lindex [$inst getLocation] 0] $inst
+}]]
+set columns 8
+set first   0
+set chains  {}
+for {set chain 0} {$chain < $columns} {incr chain} {
+    set next [expr {($chain + 1) * [llength $by_column] / $columns}]
+    lappend chains $chain [lmap entry [lrange $by_column $first $next-1] { lindex $entry 1 }]
+    set first $next
+}
+lappend chains 40 [lmap name $names(ring_clk) { $block findInst $name }]
+
+foreach {chain insts} $chains {
+    set order [chain_order $insts]
+    set last  [stitch [[$block findBTerm "scan_in\[$chain\]"] getNet] $order]
+    end_chain $chain $last
+    puts "scan: chain $chain, [llength $order] flops, ends on [[lindex $order end] getName]"
+}
 
 save_stage scan
