@@ -25,6 +25,10 @@ TILE_THREADS_eco          := 8
 TILE_THREADS_finish       := 8
 TILE_LAYOUT   = env THREADS=$(TILE_THREADS) laypnr -threads $(TILE_THREADS) -no_splash -exit
 
+# laypnr's own settings, which each stage sources after reading its database
+TILE_TOOL_SETTINGS := tools/tile_settings.tcl
+export TILE_TOOL_SETTINGS
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -49,7 +53,8 @@ $(TILE_NETLIST): $(SYNTH_BUILD)/$(TILE).stamp
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before it and its own script; the
 # floorplan also reads the partition's abstract.
-TILE_COMMON  := flow/tile/settings.tcl $(TILE_SDC) constraints/$(TILE).shift.sdc constraints/$(PART).func.sdc
+TILE_COMMON  := flow/tile/settings.tcl $(TILE_SDC) constraints/$(TILE).shift.sdc constraints/$(PART).func.sdc \
+                $(TILE_TOOL_SETTINGS)
 TILE_INPUT_floorplan    := $(TILE_NETLIST) $(PART_LEF) $(PART_LIB)
 TILE_INPUT_partitions   := $(TILE_BUILD)/floorplan.odb
 TILE_INPUT_pins         := $(TILE_BUILD)/partitions.odb
