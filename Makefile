@@ -86,6 +86,27 @@ vt-share: $(PART_BUILD)/place.def $(TILE_BUILD)/place.def
 ci-vt-share: ci-part-floorplan
 	$(call ci_step,vt_share,$(MAKE) --no-print-directory vt-share,make)
 
+# Placed cells of the routed levels by class. A copy of the placed tile with
+# one cell renamed to no known class, and one cut inside its components, must
+# each be refused.
+.PHONY: cell-classes cell-classes-fails
+CELL_CLASSES_BAD := $(BUILD)/cell_classes
+
+cell-classes: $(PART_BUILD)/final.def $(TILE_BUILD)/final.def
+	python3 flow/checks/cell_classes.py $(PART_BUILD)/final.def $(TILE_BUILD)/final.def
+
+cell-classes-fails: $(TILE_BUILD)/place.odb
+	@mkdir -p $(CELL_CLASSES_BAD)
+	sed '0,/^    - _[0-9]*_ /s//    - stray_cell /' $(TILE_BUILD)/place.def > $(CELL_CLASSES_BAD)/stray.def
+	sed '/^END COMPONENTS/,$$d' $(TILE_BUILD)/place.def > $(CELL_CLASSES_BAD)/cut.def
+	@for bad in stray:'of no class' cut:'no complete COMPONENTS'; do \
+	    name=$${bad%%:*}; reason=$${bad#*:}; \
+	    if python3 flow/checks/cell_classes.py $(CELL_CLASSES_BAD)/$$name.def > $(CELL_CLASSES_BAD)/$$name.log; then \
+	        echo "cell_classes passed $(CELL_CLASSES_BAD)/$$name.def"; exit 1; fi; \
+	    grep -h "$$reason" $(CELL_CLASSES_BAD)/$$name.log || { echo "cell_classes refused $$name.def for another reason"; exit 1; }; \
+	done
+	@echo "cell_classes refused the stray cell and the cut DEF, as it must"
+
 # Floorplan and scan targets of the placed tile, and the check's refusal of a
 # turned partition
 .PHONY: ci-tile-check

@@ -16,3 +16,4 @@ tile-route-4,gpb_tile,0b6bf3a,detailed route (structure and equiv only),+28.5,0,
 tile-route-5,gpb_tile,d46a8eb,detailed route and whole sign-off,+1.2,0,+12.5,,0,268220,tile-route-5.rst
 part-route-4,gpb_part,a75d64e,detailed route,+1.7,0,+6.0,0,0,20585,tile-route-6.rst
 tile-route-6,gpb_tile,a75d64e,detailed route and flat timing,+2.0,0,+7.2,,0,268220,tile-route-6.rst
+tile-cells-1,gpb_tile,a75d64e,detailed route and flat timing (cell classes),+6.3,0,+3.1,,0,268220,tile-cells-1.rst

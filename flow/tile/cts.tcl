@@ -5,6 +5,7 @@
 source flow/tile/settings.tcl
 read_corners
 read_db $build/place.odb
+read_tool_settings
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -80,17 +81,17 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# Hold inside a partition reads a few ps worse flat than alone, and the top's
-# hops end at partition pins, so the top keeps a margin as the partition does.
 set hold_margin 15
+constrain_partition_hold_margin $hold_margin
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_repair_options
 
 add_shift_mode
 set_mode shift
+constrain_partition_hold_margin $hold_margin constraints/gpb_tile.shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_repair_options
 set_mode func
 
 detailed_placement

@@ -11,10 +11,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # -----------------------------------------------------------------------------
 # Setup and hold are repaired on the extracted routes of the finished
 # layout, in both modes, and each round is routed and extracted again. The
-# fillers make way for the new cells and are placed again after.
+# fillers make way for the new cells and are placed again after. Here the
+# repair keeps its own padding of endpoints that meet hold narrowly: without
+# it, flat timing found hold missed by up to 5.3 ps at SS on paths from the
+# foot's request inputs, whose registers are the last leaves of the tree.
 set hold_margin 10
 add_shift_mode
+constrain_partition_hold_margin $hold_margin constraints/gpb_tile.shift.sdc
 set_mode func
+constrain_partition_hold_margin $hold_margin
 
 # The partition budgets follow the clock arrivals, which timing sees only
 # from an extraction made for it.
@@ -24,7 +29,7 @@ constrain_partition_budgets
 report_wns -max
 report_wns -min
 
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 set fillers {}

@@ -114,6 +114,7 @@ proc open_corners {previous} {
     global build func_sdc platform dont_use
     read_corners
     read_db $build/$previous.odb
+    read_tool_settings
     set ::clock_tree_built 1
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
@@ -132,6 +133,68 @@ proc add_shift_mode {} {
     }
     read_sdc -mode shift constraints/gpb_tile.shift.sdc
     set_propagated_clock [all_clocks]
+}
+
+# Settings of the layout tool that OpenROAD's commands do not reach. The make
+# include names their file in TILE_TOOL_SETTINGS; without it none are made.
+# The file may also add options of the tool to the hold repair.
+set hold_repair_options {}
+
+proc read_tool_settings {} {
+    if {[info exists ::env(TILE_TOOL_SETTINGS)] && $::env(TILE_TOOL_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(TILE_TOOL_SETTINGS)]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Hold margin of the partition hops
+# -----------------------------------------------------------------------------
+# Hold inside a partition reads a few ps worse flat than alone, so the hops
+# into and out of the partitions are repaired to a margin. It is set as extra
+# hold uncertainty at the partitions' clock pins and at the clock pins of the
+# top's registers that partition outputs reach, and the repair itself keeps
+# none. A margin on every endpoint padded each scan link between the top's
+# flops (0 to 15 ps of hold at FF), about 5,600 buffers.
+proc constrain_partition_hold_margin {margin {sdc ""}} {
+    global func_sdc
+    if {$sdc eq ""} { set sdc $func_sdc }
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> uncertainty]} {
+        error "hold margin: $sdc sets no hold uncertainty"
+    }
+    set partitions [get_cells * -filter "ref_name == gpb_part"]
+    set clock_pins [get_pins -of_objects $partitions -filter "name == clk || name == ring_clk"]
+
+    # Registers behind the partition outputs, through the top's logic
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend queue $inst }
+    }
+    set registers {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {[info exists seen($cell)] || [[$cell getMaster] isBlock]} continue
+                set seen($cell) 1
+                if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+                    lappend registers [get_pins "[$cell getName]/CLK"]
+                } else {
+                    lappend queue $cell
+                }
+            }
+        }
+    }
+
+    set value [expr {$uncertainty + $margin}]
+    set_clock_uncertainty -hold $value [concat $clock_pins $registers]
+    puts [format "hold margin: %.1f ps at %d partition clock pins and %d register clock pins" \
+              $margin [llength $clock_pins] [llength $registers]]
 }
 
 # -----------------------------------------------------------------------------
@@ -233,6 +296,7 @@ proc open_stage {previous} {
     global build func_sdc platform dont_use
     read_libraries
     read_db $build/$previous.odb
+    read_tool_settings
     read_sdc $func_sdc
     source $platform/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the drop
