@@ -193,3 +193,14 @@ doc/images/$(PART)_place.png: $(PART_BUILD)/place.odb flow/part/picture.tcl
 doc/images/$(PART)_route.png: $(PART_BUILD)/final.def flow/part/picture.tcl
 	@mkdir -p $(@D)
 	STAGE=final PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 $(PICTURE) flow/part/picture.tcl > $(PART_BUILD)/final.doc_picture.log
+
+# Slack inside each port group of the routed partition, at SS and FF, each
+# corner in a session of its own, for the budget derivation of the
+# specification (section 13.6)
+.PHONY: part-port-slack
+part-port-slack: $(PART_BUILD)/finish.odb $(PART_BUILD)/final.spef
+	@for corner in SS FF; do \
+	    PORT_CORNER=$$corner $(VIEW_LAYOUT) -log $(PART_BUILD)/port_slack_$$corner.log \
+	        flow/checks/part_port_slack.tcl > /dev/null || { tail -n 3 $(PART_BUILD)/port_slack_$$corner.log; exit 1; }; \
+	    grep -h '^port_slack' $(PART_BUILD)/port_slack_$$corner.log; \
+	done
