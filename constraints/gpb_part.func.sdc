@@ -43,10 +43,12 @@ set commands   [get_ports {arr_data* wr_* rd_* lw_* fr_credit* core_reset}]
 set results    [get_ports {cell_* link_* fr_valid* fr_row*}]
 
 # The commands to the south pair rows and the results of the north pair take
-# the longest spine hops, so the top keeps 770 ps of the hop into the
+# the longest spine hops, so the top keeps 755 ps of the hop into the
 # partition and 710 ps of the hop out of it. The nearest command hop arrives
 # about 28 ps after the clock at FF, so 25 ps of hold is left to the top.
-set_input_delay  {*}$core -max 770 $commands
+# At 770 ps the input registers, whose hold needs two or three buffers at
+# FF, missed setup by 6.6 ps at SS, while the top used at most 726 ps.
+set_input_delay  {*}$core -max 755 $commands
 set_input_delay  {*}$core -min 25  $commands
 set_output_delay {*}$core -max 710 $results
 set_output_delay {*}$core -min 0   $results

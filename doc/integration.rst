@@ -285,7 +285,7 @@ port is 0 ps. The budgets in mode ``func`` are listed below.
      - 500 ps
    * - ``scan_in[31:8]``, ``scan_out[31:8]``
      - ``clk``
-     - 400 ps
+     - 300 ps
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
      - ``ring_clk``
      - 1.6 ns input delay

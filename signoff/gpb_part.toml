@@ -27,22 +27,22 @@ sdc  = ["constraints/gpb_part.shift.sdc"]
 [[timing.port]]
 name      = "arr_data*"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "wr_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "lw_*"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "cell_*"
@@ -57,7 +57,7 @@ output_ns = [0.0, 0.71]
 [[timing.port]]
 name      = "fr_credit*"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "fr_valid*"
@@ -72,7 +72,7 @@ output_ns = [0.0, 0.71]
 [[timing.port]]
 name      = "core_reset"
 modes     = ["func"]
-input_ns  = [0.025, 0.77]
+input_ns  = [0.025, 0.755]
 
 [[timing.port]]
 name      = "part_id*"

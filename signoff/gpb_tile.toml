@@ -28,8 +28,8 @@ sdc  = ["constraints/gpb_tile.shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 # -----------------------------------------------------------------------------
 # Hardened partition and macros
