@@ -16,7 +16,7 @@ SCAN_FLOP   = re.compile(r'^SDF[HL]x\w+_ASAP7_75t_\w+$')
 PLAIN_FLOP  = re.compile(r'^DFF\w+_ASAP7_75t_\w+$')
 LOCKUP      = re.compile(r'^D[HL]Lx\w+_ASAP7_75t_\w+$')
 BUFFER      = re.compile(r'^(BUF|HB)\w*_ASAP7_75t_\w+$')
-INVERTER    = re.compile(r'^INV\w*_ASAP7_75t_\w+$')
+INVERTER    = re.compile(r'^(INV|CKINVDC)\w*_ASAP7_75t_\w+$')
 CLOCK_GATE  = re.compile(r'^ICG\w+_ASAP7_75t_\w+$')
 OUTPUT_PINS = {'Y', 'Q', 'QN', 'GCLK', 'CON', 'SN', 'H', 'L', 'rd_out', 'rdata_out'}
 
