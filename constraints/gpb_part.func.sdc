@@ -75,11 +75,15 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # The chains carry no data in this mode. Every chain meets tile scan ports
 # at both ends, up to 530 um away along the spine, so its ports leave the
 # partition 170 ps of the clk cycle, enough for the first and last flops,
-# which stand beside the pins. None is left untimed here.
+# which stand beside the pins. None is left untimed here. The spine wire
+# gives the clk scan inputs at least 55 ps at FF (tile-route-8), so they
+# keep 25 ps of hold as the commands do; at 0 ps the partition's hold
+# repair, which reads these inputs a few ps kinder than sign-off, left them
+# 4 ps short at FF.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay  {*}$core -max 800  $core_scan_inputs
-set_input_delay  {*}$core -min 0    $core_scan_inputs
+set_input_delay  {*}$core -min 25   $core_scan_inputs
 set_output_delay {*}$core -max 800  $core_scan_outputs
 set_output_delay {*}$core -min 0    $core_scan_outputs
 set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[3]}]

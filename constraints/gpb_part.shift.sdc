@@ -76,7 +76,7 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay  {*}$core -max 6000 $core_scan_inputs
-set_input_delay  {*}$core -min 0    $core_scan_inputs
+set_input_delay  {*}$core -min 25   $core_scan_inputs
 set_output_delay {*}$core -max 6000 $core_scan_outputs
 set_output_delay {*}$core -min 0    $core_scan_outputs
 set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[3]}]

@@ -80,9 +80,13 @@ modes     = ["func"]
 input_ns  = [0.0, 0.65]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.8]
+input_ns  = [0.025, 0.8]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.8]
 
 [[timing.port]]
