@@ -307,24 +307,28 @@ at edge t or later.
 
 Each partition serves at most one read per slot. When the head requests of several ports need cells
 in one partition, the first of them in the port order of the slot is granted, and the others wait.
-At the c-th edge after edge C0 (c = 0 at C0) the port order starts at port c mod 4. A testbench that
-does not model the order treats the choice as free. A port that waits keeps its request and its
-later requests in order.
+The reservation at edge C0+c, for c of 1 or more, takes the port order that starts at port
+(c - 1) mod 4. A port that waits keeps its request and its later requests in order. The partition
+that holds a cell is not visible at the ports, so a testbench can check that a waiting port had a
+port ahead of it in this order that took a cell in the same slot, but not that the two cells shared
+a partition.
 
 5.3 Several arrivals to one queue in one cycle
 ----------------------------------------------
 
-Arrivals of one slot are committed in lane order. The lane order starts at the round-robin pointer,
-which is 0 after reset, and runs through the ports in increasing order modulo 4. After each slot the
-pointer moves to the next port, except that it stays when the port at its head had an arrival that
-got no bank and no other port was served in the slot. The arrivals of one slot to one queue take
-consecutive places in that queue in lane order. All of them are delivered, each once.
+Arrivals of one slot are committed in lane order. The lane order starts at the round-robin pointer
+and runs through the ports in increasing order modulo 4. The pointer is 0 in the slot that commits
+at edge C0+2, the first slot after a core reset. After each slot the pointer moves to the next
+port, except that it stays when the port at its head had an arrival that got no bank and no other
+port was served in the slot. The arrivals of one slot to one queue take consecutive places in that
+queue in lane order. All of them are delivered, each once.
 
 The order between ingress ports follows from these rules. Cells committed in different slots leave
-in the order of their slots. Cells from different ports committed in one slot leave in lane order,
-which a testbench that does not model the pointer treats as free. Cells of one ingress port to one
-queue always leave in their arrival order. When no arrival waits, every cell accepted at an earlier
-edge leaves before every cell of the same queue accepted at a later edge.
+in the order of their slots. Cells from different ports committed in one slot leave in lane order.
+Cells of one ingress port to one queue always leave in their arrival order. When no arrival waits,
+every cell accepted at an earlier edge leaves before every cell of the same queue accepted at a
+later edge. The slot of a commit is visible at the ports through its credit, which is driven from
+the commit edge while the port owes no other credit (section 3.1).
 
 5.4 An arrival and a departure of one queue
 -------------------------------------------

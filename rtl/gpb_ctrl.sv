@@ -370,4 +370,14 @@ module gpb_ctrl #(
     end
   end
 
+  // The partitions' link-write queues take the pushes of one cycle in any
+  // order, which is safe only while no two of them name one row of one bank.
+  for (genvar j = 0; j < 4; j++) begin : g_check_link
+    for (genvar k = j + 1; k < 4; k++) begin : g_later
+      link_rows_differ : assert property (@(posedge clk) disable iff (core_reset)
+        !(lw_valid[j] && lw_valid[k] && lw_bank[4*j +: 4] == lw_bank[4*k +: 4]
+          && lw_row[8*j +: 8] == lw_row[8*k +: 8]));
+    end
+  end
+
 endmodule
