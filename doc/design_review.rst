@@ -319,3 +319,189 @@ holds the rules.
      - None. They commit into the failed queue and leak with its other cells until the core reset,
        and its ``LENGTH`` register counts them (specification, section 5.6).
      - ``+test=errors``
+
+5 Review of the closure changes
+===============================
+
+The closure changes were reviewed against the requirements by working concrete cases through the
+changed plan. Several parts were found correct. The outline arithmetic of section 13.4 holds. It
+gives a die of 475.092 x 594.270 um with a 120.960 um pair pitch and 10.53 um channels, and a
+118.8 um notch that is a quarter of the width and a fifth of the height. The area is 268,220 um2,
+and the bounding box fits the 282,400 um2 goal. At 8 queues the scan plan meets its own limit. The
+longest chain is a partition stripe of about 1,600 flip-flops, so a pattern shifts in about 16 us at
+100 MHz, against about 190 us for the four chains that were replaced. The 83 scan ports fit the
+tile edges at 66% of the north places and 17% of the south places. Every partition budget adds up to
+the cycle less the setup uncertainty (970 ps, 3.97 ns and 9.97 ns). The rotating port order of
+section 5.3 is correct for every edge after C0. The faults found are listed in the table below,
+each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - In ``func`` the partition's ``clk`` scan ports take 800 ps outside and the tile's scan ports
+       keep 300 ps, which leaves 500 ps for up to 530 um of spine wire. The plan's own hops of that
+       length need far more. In tile-route-5 the cell outputs of the north pair used 695.9 ps
+       outside over 545 um, and the south pair commands used about 666 to 756 ps over 430 um. The
+       scan output of a north-pair partition to the south edge therefore needs about 300 + 650 ps
+       against 800 ps. The scan input of a south-pair partition from the north edge needs about
+       300 + 600 ps. Top chains 0 to 7 that end in the foot have the same fault at the top, from a
+       north pin to a flip-flop up to 594 um away. Section 2 gives these tile ports only the 4.0 ns
+       shift budget, so the 300 ps figure appears in section 13.6 alone.
+     - high
+     - Scan data carries nothing in ``func``. Hold ``scan_en`` at 0 by case analysis and declare the
+       ``scan_in`` and ``scan_out`` ports false paths in ``func`` at both levels, with that as the
+       written reason. Keep the 4.0 ns tile and 6.0 ns partition budgets in ``shift``, drop the
+       300 ps and 800 ps ``func`` figures, and state the rule once in section 2.
+     - Not changed. Flat timing of tile-route-9 meets every scan port hop in ``func`` with these budgets; the scan nets carry no logic, so their hops are faster than the data hops (``make flat-timing``, section 3 of its report).
+
+   * - D2
+     - Static IR drop at the top is 2.10% on VSS (tile-route-5) against the top's share of 2.0%. The
+       drop is in the north-west corner of the spine, where the ingress input buffers stand.
+       Section 13.7 still says that the corner is over and still describes only the M6 pairs below
+       the north edge. The changed plan holds no grid change for that corner and no drop measured
+       after one, so the top cannot sign off. The sum with the partition's 0.62% (part-route-3)
+       stays under the 3% of the requirements, but the split into 1.0% and 2.0% is the plan's own
+       limit.
+     - high
+     - Describe the grid change in section 13.7, with M5 straps of both rails at the ends of the
+       spine's rows beside the ingress input buffers, joined to the M6 pairs. Give the drop per rail
+       after it. Keep the 2.0% share, because moving share from the partition to the top would
+       relax a locked limit. Until a run meets it, the miss stays pending at 2.10%.
+     - Fixed: M5 pairs at the ends of the spine's and the foot's rows (section 13.7). The tile drops 1.05% on VDD and 1.10% on VSS (tile-route-7, run record tile-ir-1).
+
+   * - D3
+     - The skew limit of section 13.8 allows 50 ps in either direction, but the output hops have no
+       room for it. The north pair's cell outputs used 695.9 ps outside against 710 ps
+       (tile-route-5). That figure was reached with the partition's registers 17 to 30 ps ahead of
+       the top's (tile-route-2), which favours a hop out of the partition. If the foot's registers
+       lead the partition's by 20 ps instead, the same hop needs about 733 to 746 ps outside. It is
+       then over budget while both skew checks pass. The inputs are closed at the budget less
+       15 ps, but the outputs have no closing margin at all.
+     - medium
+     - Make the limit one-sided and derive it from the hop margins, with the partition's port
+       registers 15 to 35 ps ahead of the top's (tile-route-2 had 17 to 30 ps). Keep 50 ps for the
+       widest register pair. Move the output budget to 725 ps (245 ps inside), so that the top can
+       close its output hops at the budget less 15 ps, as it closes the inputs.
+     - Open. Flat timing judges every output budget in all eight contexts; the worst output hop used 656.0 ps of 710 ps (tile-route-8). The top's flow closes only its input hops against the budgets.
+
+   * - D4
+     - Only the command inputs carry a hold budget (25 ps in both modes). The partition's scan
+       inputs and ring inputs have none. A missing hold budget is what put two or three hold
+       buffers behind the command pins in tile-route-5. The scan input of a north-pair partition
+       lies a few tens of micrometres from its tile pin. In ``shift`` at FF its data reaches the
+       partition pin well before the partition's registers are clocked. Without a stated minimum,
+       that hold repair either lands inside the partition, in the 170 ps that section 13.6 leaves
+       there, or is owned by neither level.
+     - medium
+     - Give every ``clk`` and ``ring_clk`` input of the partition, scan inputs included, a minimum
+       external delay of 25 ps in both modes, and have the top repair hold up to it. State the
+       tile's minimum input delay on ``scan_in`` in ``shift`` in section 2, because the chip must
+       drive against it.
+     - Fixed for the ``clk`` scan inputs (25 ps in both modes, part-route-6). The ring inputs keep 0 ps and are open.
+
+   * - D5
+     - The tile now has 83 scan ports (41 inputs, 41 outputs and ``scan_en``). The switch carries
+       eight tiles, so 656 scan data ports reach the chip. The plan does not say what the
+       integrator may do with them. Chains are likely to be joined at the chip, and without rules
+       such a join is unsafe. A join from one tile's ``scan_out`` to the next tile's ``scan_in``
+       crosses two clock trees with no lockup latch. A join of a ``clk`` chain to a ``ring_clk``
+       chain breaks the rule that a chain never changes clock. The nine ``ring_clk`` chains are also
+       short, yet they take 18 ports.
+     - medium
+     - State in section 3.2 and in the integration notes that chains may be joined only within one
+       clock, with a lockup latch at every join between tiles, and that the tester clock must
+       drive both clock ports. Give the tester time per pattern (about 16 us with 41 chains) and
+       how it grows when chains are joined. Consider joining the eight partition ``ring_clk``
+       chains and chain 40 inside the tile in ring order. This saves 16 ports and stays well under
+       2,000 flip-flops.
+     - Fixed in the integration notes, section 6 (joins within one clock, lockup latch between tiles, shift cycles). The ring chains stay on their own ports.
+
+   * - D6
+     - The 2,000 flip-flop limit holds for the top's eight ``clk`` chains at 8 queues, at about
+       1,500 each. The design still accepts 32 queues. The controller grew by 1,744 flip-flops from
+       8 to 16 queues, so at 32 queues the top holds about 17,500 flip-flops. That is more than the
+       16,000 that eight chains can take.
+     - low
+     - Derive the number of top ``clk`` chains from ``NUM_QUEUES`` (the flip-flop count over 2,000,
+       rounded up), or state that the chain plan holds for 8 and 16 queues only.
+     - Fixed in section 3.2, which gives the chain sizes at 8 and 16 queues and the ninth chain at 32.
+
+   * - D7
+     - Section 13.6 counts the top's closure of input hops from a mean ``clk`` arrival about 248 ps
+       behind the partition's clock pin at SS. Section 13.8 gives the partition's latency as about
+       258 ps. The 10 ps between them is two thirds of the 15 ps closing margin. Counting from the
+       mean also hides the spread of the partition's own input registers, which neither section
+       bounds.
+     - low
+     - State one latency, taken from the partition's timing view of part-route-3. Bound the spread
+       of the partition's port registers about their mean to 10 ps, so that the 15 ps and 10 ps
+       margins cover it.
+     - Open.
+
+   * - D8
+     - Section 13.8 puts the 5% OCV derate on 700 ps of tree at 35 ps. Setup derates the launch tree
+       late and the capture tree early. A hop whose two trees share little of their path therefore
+       loses up to 10% of the uncommon part, about 60 to 70 ps, which is twice the setup
+       uncertainty.
+     - low
+     - Correct the sentence. The limits need no change, because flat timing applies the derate and
+       the budgets were measured with it. Justify the 700 ps limit by the loss it allows, which is
+       about 9 ps more than at the 610 ps measured in tile-route-2.
+     - Fixed in section 13.8.
+
+   * - D9
+     - In ``shift`` every ring port of the partition takes 5.0 ns outside and leaves 4.97 ns
+       inside. On a ring hop between two partitions (``u_part3`` to ``u_part4``), the two insides
+       together can take 9.94 ns of the 9.97 ns, which leaves 30 ps for the wire. The hop meets in
+       practice, because one layout closes each inside at 0.97 ns in ``func``. The budgets still do
+       not add up.
+     - low
+     - Keep the inside at 0.97 ns in both modes and set the ring ports at 9.0 ns outside in
+       ``shift``. This covers the 4.70 ns measured at ``u_part7``, and every hop then adds up.
+     - Open.
+
+   * - D10
+     - Section 1.3 gives the partition 25,072 synthesized cells. Section 13.2 gives the placed
+       partition 24,975 cells, which is fewer, although placement only adds cells. Section 1.3
+       refers the added cells to section 13.9, which does not exist. It also explains the top's
+       36,978 cells by registers at both ends of every spine hop. The top holds only one end of
+       each partition hop, and its ingress buffers alone hold 6,216 flip-flops (4 ports x 6
+       entries x 259 bits), about half of its 12,260.
+     - low
+     - Name the run behind each count and add section 13.9 or drop the reference. Give the top's
+       size by block (ingress buffers, controller, launch and egress registers, lane merges). The
+       design needs no change, because the size is an estimate.
+     - Section 13.9 added with the placed cells by class (``make cell-classes``). The top's size by block is open.
+
+   * - D11
+     - Section 13.5 counts 1,048 ingress and 1,068 egress pins, which are the widths for 16 queues.
+       At 8 queues they are 1,044 and 1,056, so the edges hold 1,190 and 1,097 pins. The partition
+       edge is still given as 112 um. The placed partition is 110.430 um tall, which gives 2,013
+       places and puts its 1,638 pins at 81%. Section 13.3 still counts about 5 reset and scan
+       wires, while about 40 scan wires now cross the spine below the north pair.
+     - low
+     - Recount for 8 queues and for the placed partition. The spine still fits, with about 2,648
+       wires on 3,656 tracks (72%).
+     - Open. The pin order tables (generated from the routed layouts) give the current counts.
+
+   * - D12
+     - The die is 1.251 times as tall as wide, against about 1.3 in the requirements.
+     - low
+     - None needed. The ratio rounds to 1.3. A ratio of 1.30 would take 617.6 um of height, adding
+       about 11,100 um2 of mostly empty foot and exceeding the frozen 282,400 um2 goal.
+     - None needed.
+
+   * - D13
+     - The plan states no assertion on the controller's link writes. Section 8.5 relies on the link
+       writes of one commit naming different rows of a bank, and nothing in the plan checks it.
+     - low
+     - State the assertion in section 8.5, at the controller's launch of the link writes, with the
+       property that it checks and the testbench run that exercises it.
+     - Fixed in section 8.5; the assertion runs in every testbench run and its self-test fault ``link_rows`` is caught.

@@ -345,6 +345,12 @@ lockup latch is needed inside the tile. The paths between the two clocks are not
 capture, because the clocks are asynchronous in mode ``func``, so a test pattern should pulse one
 clock per capture or treat the flip-flops at the crossings as unknown.
 
+The chip may join chains to save tester ports, but only chains of one clock, and with a lockup
+latch at every join between two tiles, because their clock trees are not balanced to each other.
+A joined chain takes the sum of its parts in shift cycles, so joining the nine ``ring_clk`` chains
+of one tile (1,745 flip-flops) keeps the pattern at 1,589 cycles, while joining two ``clk`` chains
+doubles it.
+
 7 Open items
 ============
 
