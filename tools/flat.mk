@@ -80,13 +80,13 @@ $(FLAT_BAD)/scaled/slow.func.record: $(FLAT_BAD)/scaled.spef $(FLAT_BUILD)/slow.
 	$(call flat_session,slow.func,slow,func,$(FLAT_BAD)/scaled,FLAT_PART_SPEFS=u_part3=$(FLAT_BAD)/scaled.spef)
 
 # The true slow functional record is also judged with the clock at the inside
-# port registers of u_part2 made 120 ps later, past both the skew and the
+# port registers of u_part2 made 250 ps later, past both the skew and the
 # insertion limit. The tripled parasitics of u_part3 slow its clock tree too,
 # so that record must fail on the insertion delay as well.
 $(FLAT_BAD)/shifted/slow.func.record: $(FLAT_BUILD)/slow.func.record
 	@mkdir -p $(@D)
 	awk '$$1 == "insertion" && $$2 == "u_part2" && $$3 == "inside" && $$4 == "clk" \
-	    { for (field = 6; field <= 9; field++) $$field = sprintf("%.1f", $$field + 120); shifted++ } \
+	    { for (field = 6; field <= 9; field++) $$field = sprintf("%.1f", $$field + 250); shifted++ } \
 	    { print } END { exit shifted != 1 }' $< > $@ \
 	    || { rm -f $@; echo "flat: $< has no clk arrival inside u_part2 to shift"; exit 1; }
 
