@@ -223,8 +223,8 @@ handoff-folder: gds-part gds-tile part-views tile-views part-spefs tile-spefs
 # The pin order tables, from the routed DEFs of both levels. The document
 # names the runs of TILE_RUN and PART_RUN, which must follow the layouts.
 .PHONY: pin-tables pin-tables-fails
-TILE_RUN   ?= tile-route-5
-PART_RUN   ?= part-route-3
+TILE_RUN   ?= tile-route-9
+PART_RUN   ?= part-route-6
 PIN_TABLES := python3 flow/checks/pin_tables.py --tile-run $(TILE_RUN) --part-run $(PART_RUN)
 PIN_CHECKS := $(BUILD)/pin_tables
 

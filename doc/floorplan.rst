@@ -20,8 +20,9 @@ from their abstracts (``make merged-picture``, tile-route-5).
    :width: 420
    :alt: Merged tile GDS with the partitions' SRAMs, cells and routing
 
-Every figure below names the run that produced it. The tile's figures come from tile-route-5 and
-the partition's from part-route-3. The planned sizes and their derivations are given in the
+Every figure below names the run that produced it. Most of the tile's figures come from
+tile-route-5 and the partition's from part-route-3; the outline, the pair rows and the pins are
+the same in the later runs, and the drops come from tile-route-7 and part-route-6. The planned sizes and their derivations are given in the
 Galeras-PB specification, section 13.
 
 2 Outline and keep-outs
@@ -214,27 +215,26 @@ Part   M5           0.120   0.480     2.7      0.5       over each SRAM, joining
 Part   M6           0.288   0.480     5.4      1.0       core, the partition's supply pins
 =====  ===========  ======  ========  =======  ========  =====================================
 
-All dimensions are in micrometres. The tile's grid of tile-route-5 had no M5 pair at the ends of
-the spine's rows. One M5 pair has since been added at each end of the spine's rows and at the east
-end of the foot's rows, to feed the north-west corner of the spine, and no run has yet measured it.
+All dimensions are in micrometres. One more M5 pair of the tile stands at each end of the spine's
+rows and at the east end of the foot's rows, where the follow-pin rails would otherwise be fed from
+one end only.
 
 The static IR drop budget is 3% of the supply per rail from the tile's M9 pins to every cell,
 shared out as 2.0% in the tile and 1.0% in a partition. The drops of the two levels add, and
-their sums are listed below. The partition's figure is the worse of its two rails, and the worst
-nodes of the two levels need not lie on one path, so each sum is an upper bound.
+their sums are listed below. The worst nodes of the two levels need not lie on one path, so each
+sum is an upper bound.
 
 =====  =================  ==================  =======  ======
 Rail   Tile               Partition           Sum      Budget
 =====  =================  ==================  =======  ======
-VDD    1.844%             0.624%              2.468%   3%
-VSS    2.099%             0.624%              2.723%   3%
-Run    tile-route-5       part-route-3
+VDD    1.050%             0.530%              1.580%   3%
+VSS    1.096%             0.623%              1.719%   3%
+Run    tile-route-7       part-route-6
 =====  =================  ==================  =======  ======
 
-Both sums lie within 3%, but the tile's VSS drop exceeds its 2.0% share. Its worst node
-(14.7 mV) lies in the north-west corner of the spine, above the last M6 pair and west of the
-first VSS strap on M5, where the input buffers of the ingress pins stand. The figures were
-computed with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW.
+Both levels lie within their shares. The tile's worst nodes lie in the spine's north rows, between
+straps (run record tile-ir-1). The figures were computed with each ``fakeram_256x128`` at 4 mW and
+each other SRAM at 1.5 mW.
 
 8 Clocks
 ========

@@ -313,7 +313,7 @@ The tile has 41 full-scan chains, which the chip connects to its tester ports. `
 selects shift in every scan flip-flop and opens every clock gate. Both clock ports then carry the
 tester clock of mode ``shift``. Every scan input is on the north edge and every scan output on the
 south edge. The chains are listed below, with their lengths in the routed netlists of run
-tile-route-6, where p is the partition (``u_part0`` to ``u_part7``).
+tile-route-9 (the same as in tile-route-6), where p is the partition (``u_part0`` to ``u_part7``).
 
 .. list-table::
    :header-rows: 1

@@ -17,3 +17,9 @@ tile-route-5,gpb_tile,d46a8eb,detailed route and whole sign-off,+1.2,0,+12.5,,0,
 part-route-4,gpb_part,a75d64e,detailed route,+1.7,0,+6.0,0,0,20585,tile-route-6.rst
 tile-route-6,gpb_tile,a75d64e,detailed route and flat timing,+2.0,0,+7.2,,0,268220,tile-route-6.rst
 tile-cells-1,gpb_tile,a75d64e,detailed route and flat timing (cell classes),+6.3,0,+3.1,,0,268220,tile-cells-1.rst
+tile-ir-1,gpb_tile,a75d64e,IR drop check (signoff --only ir),,,,,,268220,tile-ir-1.rst
+tile-route-7,gpb_tile,92ce4d2,detailed route and flat timing,-5.9,-5.9,+1.8,,0,268220,tile-route-9.rst
+part-route-5,gpb_part,0ff97ff,detailed route and sign-off (hold missed),,,-4.0,,0,20695,tile-route-9.rst
+tile-route-8,gpb_tile,0ff97ff,detailed route and flat timing,+35.2,0,+0.3,,0,268220,tile-route-9.rst
+part-route-6,gpb_part,122ca71,detailed route and whole sign-off,,,,,0,20695,tile-route-9.rst
+tile-route-9,gpb_tile,122ca71,detailed route and flat timing,+28.1,0,+0.5,,0,268220,tile-route-9.rst

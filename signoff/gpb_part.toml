@@ -101,6 +101,11 @@ modes     = ["shift"]
 input_ns  = [0.025, 4.0]
 
 [[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+
+[[timing.port]]
 name      = "wr_*"
 modes     = ["shift"]
 input_ns  = [0.025, 4.0]
