@@ -22,7 +22,7 @@ from their abstracts (``make merged-picture``, tile-route-5).
 
 Every figure below names the run that produced it. Most of the tile's figures come from
 tile-route-5 and the partition's from part-route-3; the outline, the pair rows and the pins are
-the same in the later runs, and the drops come from tile-route-7 and part-route-6. The planned sizes and their derivations are given in the
+the same in the later runs, and the drops come from tile-route-9 and part-route-6. The planned sizes and their derivations are given in the
 Galeras-PB specification, section 13.
 
 2 Outline and keep-outs
@@ -227,13 +227,13 @@ sum is an upper bound.
 =====  =================  ==================  =======  ======
 Rail   Tile               Partition           Sum      Budget
 =====  =================  ==================  =======  ======
-VDD    1.050%             0.530%              1.580%   3%
-VSS    1.096%             0.623%              1.719%   3%
-Run    tile-route-7       part-route-6
+VDD    1.440%             0.530%              1.970%   3%
+VSS    1.543%             0.623%              2.166%   3%
+Run    tile-route-9       part-route-6
 =====  =================  ==================  =======  ======
 
-Both levels lie within their shares. The tile's worst nodes lie in the spine's north rows, between
-straps (run record tile-ir-1). The figures were computed with each ``fakeram_256x128`` at 4 mW and
+Both levels lie within their shares. The tile's worst nodes lie on its grid over the partitions
+(run record tile-ir-1). The figures were computed with each ``fakeram_256x128`` at 4 mW and
 each other SRAM at 1.5 mW.
 
 8 Clocks

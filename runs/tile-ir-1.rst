@@ -66,5 +66,8 @@ straps of each rail and estimates the SRAMs' power from their Liberty and
 the per-macro figures of the sign-off configuration, so the drops through
 the SRAMs are estimates.
 
+On tile-route-9 the check gives VDD 1.440% (10.1 mV) and VSS 1.543% (10.8
+mV), both over the partitions ``u_part2`` and ``u_part1``, and passes.
+
 Not checked in this record: the rest of the whole sign-off run of the rebuilt
 tile.

@@ -90,6 +90,22 @@ insertion limit, so the refusal passed the faulty record and the target
 failed. It now moves the arrival by 250 ps (d889b35), and every refusal
 holds.
 
+Sign-off's checks of the tile were run on their own on tile-route-9, each
+with its own output folder::
+
+    signoff run signoff/gpb_tile.toml --only slack,electrical,clocks -j 6
+    PASS  electrical   13 of 13 items passed, 3308 s
+    PASS  slack        36 of 36 items passed, 3309 s
+    signoff run signoff/gpb_tile.toml --only ir -j 2
+    PASS  ir           2 of 2 items passed, 2840 s
+          drop/VDD: 1.4404 % (at most 2), 10.1 mV at u_part2 (18.544, 414.227)
+          drop/VSS: 1.5433 % (at most 2), 10.8 mV at u_part1 (455.641, 534.336)
+
+The worst setup slack of the slack check's reports is +38.4 ps at SS and the
+worst hold slack +0.6 ps at FF. The partition's whole run on part-route-6
+gave SIGNOFF PASS with 28 checks (``--record``).
+
 Not checked in this record: the whole sign-off run of the tile on
-tile-route-9, which takes about five hours. Its static IR drop and its
-timing checks were run on their own (``--only``), as listed in the README.
+tile-route-9, which takes about five hours, and so its DRC, LVS, routing,
+equivalence and function checks on this layout. The clocks check of the
+``--only`` run had not ended when this record was written.
