@@ -320,7 +320,8 @@ Arrivals of one slot are committed in lane order. The lane order starts at the r
 and runs through the ports in increasing order modulo 4. The pointer is 0 in the slot that commits
 at edge C0+2, the first slot after a core reset. After each slot the pointer moves to the next
 port, except that it stays when the port at its head had an arrival that got no bank and no other
-port was served in the slot. The arrivals of one slot to one queue take consecutive places in that
+port was served in the slot. An arrival dropped for a failed queue does not count as another port
+served. The arrivals of one slot to one queue take consecutive places in that
 queue in lane order. All of them are delivered, each once.
 
 The order between ingress ports follows from these rules. Cells committed in different slots leave
