@@ -443,7 +443,7 @@ each with its failing case.
      - State one latency, taken from the partition's timing view of part-route-3. Bound the spread
        of the partition's port registers about their mean to 10 ps, so that the 15 ps and 10 ps
        margins cover it.
-     - Open.
+     - Section 13.8 now gives the latency range of the partition's view (part-route-6) and the 248 ps that the top's repair counts from, with the measured skew of the means. The spread of the port registers is not bounded apart.
 
    * - D8
      - Section 13.8 puts the 5% OCV derate on 700 ps of tree at 35 ps. Setup derates the launch tree
