@@ -489,7 +489,7 @@ each with its failing case.
      - low
      - Recount for 8 queues and for the placed partition. The spine still fits, with about 2,648
        wires on 3,656 tracks (72%).
-     - Open. The pin order tables (generated from the routed layouts) give the current counts.
+     - Fixed in section 13.5 from the pin order tables of tile-route-9 and part-route-6. Section 13.3 is not recounted.
 
    * - D12
      - The die is 1.251 times as tall as wide, against about 1.3 in the requirements.
