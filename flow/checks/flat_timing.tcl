@@ -185,60 +185,8 @@ foreach key [lsort [dict keys $clock_means]] {
 # Partition budgets
 # -----------------------------------------------------------------------------
 # The budgets (Galeras-PB specification, section 13.6) are read from the
-# partition's own constraints, in an interpreter where only the commands
-# below do anything. A port takes the
-# last delay that names it on each side, as it would in the timer.
-proc read_budgets {sdc} {
-    set reader [interp create]
-    $reader eval {
-        set periods {}
-        set uncertainty {setup {} hold {}}
-        set delays {}
-        proc unknown {args} { return "" }
-        proc source {args} { return "" }
-        proc get_ports {args} { lindex $args end }
-        proc get_clocks {args} { lindex $args end }
-        proc all_clocks {} { dict keys $::periods }
-        proc at_mean_arrival {clock} { list -clock $clock }
-        proc create_clock {args} {
-            set name   [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
-            set period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
-            dict set ::periods $name $period
-        }
-        proc set_clock_uncertainty {args} {
-            set side [expr {"-hold" in $args ? "hold" : "setup"}]
-            set words [lsearch -all -inline -not -glob $args -*]
-            foreach clock [lindex $words 1] { dict set ::uncertainty $side $clock [lindex $words 0] }
-        }
-        proc port_delay {direction arguments} {
-            set clock ""
-            set sides {max min}
-            set words {}
-            for {set i 0} {$i < [llength $arguments]} {incr i} {
-                set word [lindex $arguments $i]
-                switch -- $word {
-                    -clock          { set clock [lindex $arguments [incr i]] }
-                    -reference_pin  { incr i }
-                    -max            { set sides max }
-                    -min            { set sides min }
-                    -add_delay      -
-                    -clock_fall     { error "flat: budgets given with $word are not supported" }
-                    default         { if {![string match -* $word]} { lappend words $word } }
-                }
-            }
-            lassign $words value ports
-            foreach side $sides { lappend ::delays [list $direction $side $clock $value $ports] }
-        }
-        proc set_input_delay {args}  { port_delay in $args }
-        proc set_output_delay {args} { port_delay out $args }
-    }
-    set file [open $sdc]
-    $reader eval [read $file]
-    close $file
-    set result [$reader eval { list $periods $uncertainty $delays }]
-    interp delete $reader
-    return $result
-}
+# partition's own constraints.
+source flow/checks/part_budgets.tcl
 
 lassign [read_budgets $part_sdc] periods uncertainty delays
 if {![llength $delays]} {
