@@ -17,7 +17,7 @@ PART_SPEF_fast    ?= $(PART_SPEF)
 FLAT_PARTITIONS   := 8
 FLAT_SESSIONS     := slow.func fast.func slow.shift fast.shift
 FLAT_RECORDS      := $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).record)
-FLAT_SCRIPTS      := flow/checks/flat_timing.tcl flow/part/settings.tcl
+FLAT_SCRIPTS      := flow/checks/flat_timing.tcl flow/checks/part_budgets.tcl flow/part/settings.tcl
 FLAT_JUDGE        := python3 flow/checks/flat_timing.py --partitions $(FLAT_PARTITIONS)
 
 # One corner and mode a session, four threads, and a bound on its time, past
@@ -90,8 +90,26 @@ $(FLAT_BAD)/shifted/slow.func.record: $(FLAT_BUILD)/slow.func.record
 	    { print } END { exit shifted != 1 }' $< > $@ \
 	    || { rm -f $@; echo "flat: $< has no clk arrival inside u_part2 to shift"; exit 1; }
 
+# The budget reader must refuse a copy of the partition's constraints with
+# one hold budget given as an option it does not know, and one without its
+# value, rather than leave those budgets out.
+$(FLAT_BAD)/budgets.stamp: constraints/gpb_part.func.sdc flow/checks/part_budgets.tcl
+	@mkdir -p $(@D)
+	tclsh flow/checks/part_budgets.tcl $< > $(FLAT_BAD)/budgets.log
+	grep -q '^budget out min clk -10 ' $(FLAT_BAD)/budgets.log || { echo "flat: the results' hold budget was not read"; exit 1; }
+	sed 's/-min -10 \$$results/-min -10ps $$results/' $< > $(FLAT_BAD)/option.sdc
+	sed 's/-min -10 \$$results/-min $$results/' $< > $(FLAT_BAD)/novalue.sdc
+	@for bad in option:'not supported' novalue:'cannot read'; do \
+	    name=$${bad%%:*}; reason=$${bad#*:}; \
+	    cmp -s $< $(FLAT_BAD)/$$name.sdc && { echo "flat: $$name.sdc is no changed copy"; exit 1; }; \
+	    if tclsh flow/checks/part_budgets.tcl $(FLAT_BAD)/$$name.sdc > $(FLAT_BAD)/$$name.log 2>&1; then \
+	        echo "flat: the budget reader passed $$name.sdc"; exit 1; fi; \
+	    grep -h "$$reason" $(FLAT_BAD)/$$name.log || { echo "flat: $$name.sdc refused for another reason"; exit 1; }; \
+	done
+	@touch $@
+
 flat-timing-fails: $(FLAT_BAD)/cut/slow.func.record $(FLAT_BAD)/scaled/slow.func.record \
-        $(FLAT_BAD)/shifted/slow.func.record flow/checks/flat_timing.py
+        $(FLAT_BAD)/shifted/slow.func.record $(FLAT_BAD)/budgets.stamp flow/checks/flat_timing.py
 	$(FLAT_JUDGE) --refusal 'annotation u_part5' --baseline $(FLAT_BUILD)/slow.func.record $(FLAT_BAD)/cut/slow.func.record
 	$(FLAT_JUDGE) --refusal 'u_part3' --baseline $(FLAT_BUILD)/slow.func.record $(FLAT_BAD)/scaled/slow.func.record
 	$(FLAT_JUDGE) --refusal 'insertion u_part3 inside clk' --baseline $(FLAT_BUILD)/slow.func.record \
