@@ -46,12 +46,16 @@ set results    [get_ports {cell_* link_* fr_valid* fr_row*}]
 # the longest spine hops, so the top keeps 755 ps of the hop into the
 # partition and 710 ps of the hop out of it. The nearest command hop arrives
 # about 28 ps after the clock at FF, so 25 ps of hold is left to the top.
+# The results keep 10 ps of hold inside, which the output registers beside
+# the pins give with about 20 ps to spare at FF, so the top may capture them
+# up to 10 ps before the mean clock arrival: at a budget of 0 the top's
+# capture of u_part1's links came 0.9 ps early at SS (tile-route-9).
 # At 770 ps the input registers, whose hold needs two or three buffers at
 # FF, missed setup by 6.6 ps at SS, while the top used at most 726 ps.
 set_input_delay  {*}$core -max 755 $commands
 set_input_delay  {*}$core -min 25  $commands
 set_output_delay {*}$core -max 710 $results
-set_output_delay {*}$core -min 0   $results
+set_output_delay {*}$core -min -10 $results
 
 # -----------------------------------------------------------------------------
 # ring_clk: register ring
@@ -64,8 +68,10 @@ set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
 # its ready straight from the tile's port, so the outside of these ports
 # holds the tile's own 1.6 ns budget and the wire to the north edge. The
 # partition keeps 1.0 ns of the cycle, which its ring node needs alone.
+# The ring inputs keep 25 ps of hold, as the commands do, so that the hold
+# buffers of a ring hop fall to the top.
 set_input_delay  {*}$ring -max 3000 $ring_inputs
-set_input_delay  {*}$ring -min 0    $ring_inputs
+set_input_delay  {*}$ring -min 25   $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
@@ -87,7 +93,7 @@ set_input_delay  {*}$core -min 25   $core_scan_inputs
 set_output_delay {*}$core -max 800  $core_scan_outputs
 set_output_delay {*}$core -min 0    $core_scan_outputs
 set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[3]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[3]}]
+set_input_delay  {*}$ring -min 25   [get_ports {scan_in[3]}]
 set_output_delay {*}$ring -max 3000 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[3]}]
 

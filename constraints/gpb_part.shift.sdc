@@ -46,11 +46,12 @@ set results  [get_ports {cell_* link_* fr_valid* fr_row*}]
 # The commands come over the same spine wires and launch registers as in the
 # functional mode, so they keep its 25 ps of hold. A lower bound here would
 # only add hold buffers between the pins and the input registers, which the
-# functional hop then pays for at SS.
+# functional hop then pays for at SS. The results keep the functional
+# mode's 10 ps of hold inside for the same reason.
 set_input_delay  {*}$core -max 4000 $commands
 set_input_delay  {*}$core -min 25   $commands
 set_output_delay {*}$core -max 4000 $results
-set_output_delay {*}$core -min 0    $results
+set_output_delay {*}$core -min -10  $results
 
 # -----------------------------------------------------------------------------
 # ring_clk: scan chain 3 and the register ring
@@ -62,10 +63,12 @@ set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_ou
 # The last partition of the ring takes its ring inputs straight from the
 # tile's ports and drives the tile's ring outputs, so the outside of these
 # ports holds the tile's own 4.0 ns shift budget and about 0.7 ns of wire to
-# the north edge.
-set_input_delay  {*}$ring -max 5000 $ring_inputs
-set_input_delay  {*}$ring -min 0    $ring_inputs
-set_output_delay {*}$ring -max 5000 $ring_outputs
+# the north edge. The partition keeps the functional mode's 0.97 ns inside,
+# so that a ring hop between two partitions adds up to the cycle too. The
+# inputs keep the functional mode's 25 ps of hold.
+set_input_delay  {*}$ring -max 9000 $ring_inputs
+set_input_delay  {*}$ring -min 25   $ring_inputs
+set_output_delay {*}$ring -max 9000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
 # -----------------------------------------------------------------------------

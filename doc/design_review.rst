@@ -389,7 +389,7 @@ each with its failing case.
        registers 15 to 35 ps ahead of the top's (tile-route-2 had 17 to 30 ps). Keep 50 ps for the
        widest register pair. Move the output budget to 725 ps (245 ps inside), so that the top can
        close its output hops at the budget less 15 ps, as it closes the inputs.
-     - Open. Flat timing judges every output budget in all eight contexts; the worst output hop used 656.0 ps of 710 ps (tile-route-8). The top's flow closes only its input hops against the budgets.
+     - Open. Flat timing judges every output budget in all eight contexts. The worst output hop used 570.2 ps of 710 ps (tile-route-10). The top's flow closes only its input hops against the budgets.
 
    * - D4
      - Only the command inputs carry a hold budget (25 ps in both modes). The partition's scan
@@ -404,7 +404,7 @@ each with its failing case.
        external delay of 25 ps in both modes, and have the top repair hold up to it. State the
        tile's minimum input delay on ``scan_in`` in ``shift`` in section 2, because the chip must
        drive against it.
-     - Fixed for the ``clk`` scan inputs (25 ps in both modes, part-route-6). The ring inputs keep 0 ps and are open.
+     - Fixed. The ``clk`` scan inputs keep 25 ps in both modes from part-route-6, and the ring inputs and the ring's scan input from part-route-7. Flat timing of tile-route-10 gives at least 59.4 ps outside the ring inputs at FF. The tile's ``scan_in`` hold budget stays 0 ps (integration notes, section 5).
 
    * - D5
      - The tile now has 83 scan ports (41 inputs, 41 outputs and ``scan_en``). The switch carries
@@ -465,7 +465,7 @@ each with its failing case.
      - low
      - Keep the inside at 0.97 ns in both modes and set the ring ports at 9.0 ns outside in
        ``shift``. This covers the 4.70 ns measured at ``u_part7``, and every hop then adds up.
-     - Open.
+     - Fixed. The ring ports take 9.0 ns outside in ``shift`` and keep 0.97 ns inside in both modes (part-route-7). Flat timing of tile-route-10 gives at most 4,651.1 ps outside them.
 
    * - D10
      - Section 1.3 gives the partition 25,072 synthesized cells. Section 13.2 gives the placed
