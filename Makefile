@@ -51,12 +51,16 @@ define ci_step
 	case "$(3)" in signoff) echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)' || exit 1;; esac
 endef
 
-ci: ci-static-ids
+# Two chains side by side: the tile's bench, mutants and coverage, and the
+# partition's flow with the early and own checks of both levels.
+ci:
+	@mkdir -p $(CI_LOG) && rm -f $(CI_LOG)/times.txt
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-static-ids
 
 ci-bench:
 	$(call ci_step,bench,$(SIGNOFF) run signoff/$(TILE).toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,signoff)
 
-ci-part-design: ci-bench
+ci-part-design:
 	$(call ci_step,part_design,$(SIGNOFF) run signoff/$(PART).toml --only lock$(comma)design$(comma)coverage,signoff)
 
 ci-part-flow: ci-part-design
@@ -144,37 +148,72 @@ ci-static-ids: ci-netsim
 # -----------------------------------------------------------------------------
 # Every level from its RTL to GDS, the partition's views from its routed
 # layout, sign-off of the partition and then of the tile, and the project's
-# own checks. A failed step does not stop the later ones; the target fails at
-# the end if any did, and build/signoff_steps.txt lists each verdict.
-.PHONY: signoff signoff-part signoff-tile own-checks
+# own checks. The tile's layout and the own checks run beside the
+# partition's sign-off, so that the tile's sign-off, the longest step, starts
+# as soon as the partition's has ended; one level is signed off at a time.
+# A failed layout step stops the steps that need it; a failed sign-off or
+# own check stops none, and the target fails at the end if any step failed
+# or did not run. build/signoff_steps.txt lists each verdict and duration.
+.PHONY: signoff signoff-steps signoff-part signoff-tile own-checks
+.PHONY: step-part-layout step-part-signoff step-tile-layout step-tile-signoff step-own-checks
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
+SIGNOFF_NAMES := part_layout part_signoff tile_layout tile_signoff own_checks
 ROUTED        := PART_VIEW_STAGE=finish
+# Cores of each level's sign-off run; the partition's shares the machine
+# with the tile's layout. SIGNOFF_FLAGS=--record writes the figures of both
+# runs to runs/signoff.csv.
+PART_SIGNOFF_CORES ?= 6
+TILE_SIGNOFF_CORES ?= 13
+SIGNOFF_FLAGS      ?=
 
+# $(1) step name, $(2) command, $(3) "stop" if a failure stops later steps
 define signoff_step
 	@start=$$(date +%s); status=0; \
 	$(2) > $(BUILD)/signoff_$(1).log 2>&1 || status=$$?; \
 	echo "$(1): exit $$status in $$(($$(date +%s) - start)) s: $$(tail -n 1 $(BUILD)/signoff_$(1).log)" | tee -a $(SIGNOFF_STEPS); \
-	test $$status -eq 0
+	test $$status -eq 0 || test "$(3)" != stop
 endef
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEPS)
-	-$(MAKE) --no-print-directory signoff-part
-	-$(MAKE) --no-print-directory signoff-tile
-	-$(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory -k -j 3 signoff-steps
 	@cat $(SIGNOFF_STEPS)
+	@for step in $(SIGNOFF_NAMES); do \
+	    grep -q "^$$step: " $(SIGNOFF_STEPS) || { echo "signoff: step $$step did not run"; exit 1; }; \
+	done
 	@! grep -qv ': exit 0 ' $(SIGNOFF_STEPS)
 
+signoff-steps: step-part-signoff step-tile-signoff step-own-checks
+
+step-part-layout:
+	$(call signoff_step,part_layout,$(MAKE) --no-print-directory $(ROUTED) gds-part part-views,stop)
+
+step-part-signoff: step-part-layout
+	$(call signoff_step,part_signoff,$(SIGNOFF) run signoff/$(PART).toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_FLAGS))
+
+step-tile-layout: step-part-layout
+	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory $(ROUTED) gds-tile,stop)
+
+step-tile-signoff: step-tile-layout step-part-signoff
+	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS))
+
+step-own-checks: step-tile-layout
+	$(call signoff_step,own_checks,$(MAKE) --no-print-directory $(ROUTED) own-checks-routed)
+
+# Each level alone, and the own checks alone
 signoff-part:
-	$(call signoff_step,part_layout,$(MAKE) --no-print-directory $(ROUTED) gds-part part-views)
-	$(call signoff_step,part_signoff,$(SIGNOFF) run signoff/$(PART).toml)
+	@mkdir -p $(BUILD)
+	$(call signoff_step,part_layout,$(MAKE) --no-print-directory $(ROUTED) gds-part part-views,stop)
+	$(call signoff_step,part_signoff,$(SIGNOFF) run signoff/$(PART).toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_FLAGS),stop)
 
 signoff-tile:
-	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory $(ROUTED) gds-tile)
-	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml)
+	@mkdir -p $(BUILD)
+	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory $(ROUTED) gds-tile,stop)
+	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS),stop)
 
 own-checks:
-	$(call signoff_step,own_checks,$(MAKE) --no-print-directory $(ROUTED) own-checks-routed)
+	@mkdir -p $(BUILD)
+	$(call signoff_step,own_checks,$(MAKE) --no-print-directory $(ROUTED) own-checks-routed,stop)
 
 # The project's own checks on the routed layouts of both levels
 ROUTED_NETLISTS := NETSIM_PART=$(PART_BUILD)/final.v NETSIM_TILE=$(TILE_BUILD)/final.v
@@ -223,8 +262,8 @@ handoff-folder: gds-part gds-tile part-views tile-views part-spefs tile-spefs
 # The pin order tables, from the routed DEFs of both levels. The document
 # names the runs of TILE_RUN and PART_RUN, which must follow the layouts.
 .PHONY: pin-tables pin-tables-fails
-TILE_RUN   ?= tile-route-9
-PART_RUN   ?= part-route-6
+TILE_RUN   ?= tile-route-10
+PART_RUN   ?= part-route-7
 PIN_TABLES := python3 flow/checks/pin_tables.py --tile-run $(TILE_RUN) --part-run $(PART_RUN)
 PIN_CHECKS := $(BUILD)/pin_tables
 
