@@ -37,6 +37,9 @@ ci-flow: $(PART_BUILD)/flow_check.log $(PART_BUILD)/floorplan_check.log part-che
 .PHONY: ci ci-bench ci-part-design ci-part-flow ci-part-early ci-tile-early ci-part-floorplan
 
 SIGNOFF := signoff
+# The steps of CI and of make signoff run side by side, but each step's own
+# make runs one job at a time, since not every check names all it reads.
+SERIAL_MAKE := $(MAKE) --no-print-directory -j 1
 CI_LOG  := $(BUILD)/ci
 
 # A step passes on exit 0 with PASS, OPEN or PARTIAL on its last line, so
@@ -64,20 +67,20 @@ ci-part-design:
 	$(call ci_step,part_design,$(SIGNOFF) run signoff/$(PART).toml --only lock$(comma)design$(comma)coverage,signoff)
 
 ci-part-flow: ci-part-design
-	$(call ci_step,part_flow,$(MAKE) --no-print-directory ci-flow,make)
+	$(call ci_step,part_flow,$(SERIAL_MAKE) ci-flow,make)
 
 ci-part-early: ci-part-flow
 	$(call ci_step,part_early,$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/place.def,signoff)
 
 # The top is placed, so that the early run also judges its taps.
 ci-tile-early: ci-part-early
-	$(call ci_step,tile_placement,$(MAKE) --no-print-directory place-tile part-views,make)
+	$(call ci_step,tile_placement,$(SERIAL_MAKE) place-tile part-views,make)
 	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_BUILD)/place.def,signoff)
 
 # The floorplan check of the placed partition, run afresh
 ci-part-floorplan: ci-tile-early
 	@rm -f $(PART_BUILD)/floorplan_check.log
-	$(call ci_step,part_floorplan,$(MAKE) --no-print-directory $(PART_BUILD)/floorplan_check.log,make)
+	$(call ci_step,part_floorplan,$(SERIAL_MAKE) $(PART_BUILD)/floorplan_check.log,make)
 
 # SLVT share of both placed levels; a limit of zero must fail on the same DEF
 .PHONY: ci-vt-share vt-share
@@ -88,7 +91,7 @@ vt-share: $(PART_BUILD)/place.def $(TILE_BUILD)/place.def
 	@echo "SLVT check refused a limit of 0%, as it must"
 
 ci-vt-share: ci-part-floorplan
-	$(call ci_step,vt_share,$(MAKE) --no-print-directory vt-share,make)
+	$(call ci_step,vt_share,$(SERIAL_MAKE) vt-share,make)
 
 # Placed cells of the routed levels by class. A copy of the placed tile with
 # one cell renamed to no known class, and one cut inside its components, must
@@ -115,13 +118,13 @@ cell-classes-fails: $(TILE_BUILD)/place.odb
 # turned partition
 .PHONY: ci-tile-check
 ci-tile-check: ci-vt-share
-	$(call ci_step,tile_check,$(MAKE) --no-print-directory tile-check tile-check-fails,make)
+	$(call ci_step,tile_check,$(SERIAL_MAKE) tile-check tile-check-fails,make)
 
 # Scan shift and reset from X on the placed netlists of both levels, and the
 # refusal of a broken chain and of an unknown flop
 .PHONY: ci-netsim
 ci-netsim: ci-tile-check
-	$(call ci_step,netsim,$(MAKE) --no-print-directory netsim netsim-fails,make)
+	$(call ci_step,netsim,$(SERIAL_MAKE) netsim netsim-fails,make)
 
 # The partitions' part_id pins tied to their numbers, on which the multicycle
 # paths of the partition's constraints rest; a netlist whose low ties are
@@ -141,7 +144,7 @@ static-ids-fails:
 	@echo "static_ids refused the turned ties, as it must"
 
 ci-static-ids: ci-netsim
-	$(call ci_step,static_ids,$(MAKE) --no-print-directory static-ids static-ids-fails,make)
+	$(call ci_step,static_ids,$(SERIAL_MAKE) static-ids static-ids-fails,make)
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -186,34 +189,34 @@ signoff:
 signoff-steps: step-part-signoff step-tile-signoff step-own-checks
 
 step-part-layout:
-	$(call signoff_step,part_layout,$(MAKE) --no-print-directory $(ROUTED) gds-part part-views,stop)
+	$(call signoff_step,part_layout,$(SERIAL_MAKE) $(ROUTED) gds-part part-views,stop)
 
 step-part-signoff: step-part-layout
 	$(call signoff_step,part_signoff,$(SIGNOFF) run signoff/$(PART).toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 step-tile-layout: step-part-layout
-	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory $(ROUTED) gds-tile,stop)
+	$(call signoff_step,tile_layout,$(SERIAL_MAKE) $(ROUTED) gds-tile,stop)
 
 step-tile-signoff: step-tile-layout step-part-signoff
 	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 step-own-checks: step-tile-layout
-	$(call signoff_step,own_checks,$(MAKE) --no-print-directory $(ROUTED) own-checks-routed)
+	$(call signoff_step,own_checks,$(SERIAL_MAKE) $(ROUTED) own-checks-routed)
 
 # Each level alone, and the own checks alone
 signoff-part:
 	@mkdir -p $(BUILD)
-	$(call signoff_step,part_layout,$(MAKE) --no-print-directory $(ROUTED) gds-part part-views,stop)
+	$(call signoff_step,part_layout,$(SERIAL_MAKE) $(ROUTED) gds-part part-views,stop)
 	$(call signoff_step,part_signoff,$(SIGNOFF) run signoff/$(PART).toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_FLAGS),stop)
 
 signoff-tile:
 	@mkdir -p $(BUILD)
-	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory $(ROUTED) gds-tile,stop)
+	$(call signoff_step,tile_layout,$(SERIAL_MAKE) $(ROUTED) gds-tile,stop)
 	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS),stop)
 
 own-checks:
 	@mkdir -p $(BUILD)
-	$(call signoff_step,own_checks,$(MAKE) --no-print-directory $(ROUTED) own-checks-routed,stop)
+	$(call signoff_step,own_checks,$(SERIAL_MAKE) $(ROUTED) own-checks-routed,stop)
 
 # The project's own checks on the routed layouts of both levels
 ROUTED_NETLISTS := NETSIM_PART=$(PART_BUILD)/final.v NETSIM_TILE=$(TILE_BUILD)/final.v
