@@ -47,12 +47,12 @@ input_ns  = [0.025, 0.755]
 [[timing.port]]
 name      = "cell_*"
 modes     = ["func"]
-output_ns = [0.0, 0.71]
+output_ns = [-0.01, 0.71]
 
 [[timing.port]]
 name      = "link_*"
 modes     = ["func"]
-output_ns = [0.0, 0.71]
+output_ns = [-0.01, 0.71]
 
 [[timing.port]]
 name      = "fr_credit*"
@@ -62,12 +62,12 @@ input_ns  = [0.025, 0.755]
 [[timing.port]]
 name      = "fr_valid*"
 modes     = ["func"]
-output_ns = [0.0, 0.71]
+output_ns = [-0.01, 0.71]
 
 [[timing.port]]
 name      = "fr_row*"
 modes     = ["func"]
-output_ns = [0.0, 0.71]
+output_ns = [-0.01, 0.71]
 
 [[timing.port]]
 name      = "core_reset"
@@ -92,7 +92,7 @@ output_ns = [0.0, 0.8]
 [[timing.port]]
 name      = "ring_*"
 modes     = ["func"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.025, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
@@ -133,8 +133,8 @@ input_ns  = [0.025, 4.0]
 [[timing.port]]
 name      = "ring_*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.025, 9.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name      = "*"
