@@ -114,6 +114,36 @@ cell-classes-fails: $(TILE_BUILD)/place.odb
 	done
 	@echo "cell_classes refused the stray cell and the cut DEF, as it must"
 
+# Signal nets across the spine below the north pair row, and the top's
+# synthesized cells by block. A DEF and a netlist cut off before their ends
+# must each be refused.
+.PHONY: spine-cut spine-cut-fails tile-blocks tile-blocks-fails
+SPINE_CUT    := python3 flow/checks/spine_cut.py --part-lef $(PART_LEF)
+TILE_BLOCKS  := python3 flow/checks/tile_blocks.py --cells $(SYNTH_BUILD)/$(TILE).cells.txt
+BLOCK_CHECKS := $(BUILD)/spine_cut
+
+spine-cut: $(TILE_BUILD)/final.def $(PART_LEF)
+	$(SPINE_CUT) $(TILE_BUILD)/final.def
+
+tile-blocks: $(TILE_NETLIST)
+	$(TILE_BLOCKS) $(TILE_NETLIST)
+
+spine-cut-fails: $(TILE_BUILD)/final.def $(PART_LEF)
+	@mkdir -p $(BLOCK_CHECKS)
+	sed '/^END NETS/,$$d' $(TILE_BUILD)/final.def > $(BLOCK_CHECKS)/cut.def
+	@if $(SPINE_CUT) $(BLOCK_CHECKS)/cut.def > $(BLOCK_CHECKS)/cut.log; then \
+	    echo "spine_cut passed a DEF cut inside its nets"; exit 1; fi
+	@grep -h 'no complete NETS' $(BLOCK_CHECKS)/cut.log
+	@echo "spine_cut refused the cut DEF, as it must"
+
+tile-blocks-fails: $(TILE_NETLIST)
+	@mkdir -p $(BLOCK_CHECKS)
+	sed '/^endmodule/,$$d' $(TILE_NETLIST) > $(BLOCK_CHECKS)/cut.v
+	@if $(TILE_BLOCKS) $(BLOCK_CHECKS)/cut.v > $(BLOCK_CHECKS)/cut_netlist.log; then \
+	    echo "tile_blocks passed a netlist cut before its end"; exit 1; fi
+	@grep -h 'no complete module' $(BLOCK_CHECKS)/cut_netlist.log
+	@echo "tile_blocks refused the cut netlist, as it must"
+
 # Floorplan and scan targets of the placed tile, and the check's refusal of a
 # turned partition
 .PHONY: ci-tile-check
@@ -150,10 +180,11 @@ ci-static-ids: ci-netsim
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level from its RTL to GDS, the partition's views from its routed
-# layout, sign-off of the partition and then of the tile, and the project's
-# own checks. The tile's layout and the own checks run beside the
-# partition's sign-off, so that the tile's sign-off, the longest step, starts
-# as soon as the partition's has ended; one level is signed off at a time.
+# layout, sign-off of both levels, and the project's own checks. The tile's
+# layout, its sign-off and the own checks run beside the partition's
+# sign-off, so that the tile's sign-off, the longest step, starts as soon as
+# the tile is built. The tile's sign-off run held up to about 23 GB and the
+# partition's about 5 GB, within the machine's 48 GB.
 # A failed layout step stops the steps that need it; a failed sign-off or
 # own check stops none, and the target fails at the end if any step failed
 # or did not run. build/signoff_steps.txt lists each verdict and duration.
@@ -162,11 +193,10 @@ ci-static-ids: ci-netsim
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 SIGNOFF_NAMES := part_layout part_signoff tile_layout tile_signoff own_checks
 ROUTED        := PART_VIEW_STAGE=finish
-# Cores of each level's sign-off run; the partition's shares the machine
-# with the tile's layout. SIGNOFF_FLAGS=--record writes the figures of both
-# runs to runs/signoff.csv.
-PART_SIGNOFF_CORES ?= 6
-TILE_SIGNOFF_CORES ?= 13
+# Cores of each level's sign-off run, which share the machine.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+PART_SIGNOFF_CORES ?= 4
+TILE_SIGNOFF_CORES ?= 11
 SIGNOFF_FLAGS      ?=
 
 # $(1) step name, $(2) command, $(3) "stop" if a failure stops later steps
@@ -197,7 +227,7 @@ step-part-signoff: step-part-layout
 step-tile-layout: step-part-layout
 	$(call signoff_step,tile_layout,$(SERIAL_MAKE) $(ROUTED) gds-tile,stop)
 
-step-tile-signoff: step-tile-layout step-part-signoff
+step-tile-signoff: step-tile-layout
 	$(call signoff_step,tile_signoff,$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 step-own-checks: step-tile-layout
