@@ -478,7 +478,7 @@ each with its failing case.
      - Name the run behind each count and add section 13.9 or drop the reference. Give the top's
        size by block (ingress buffers, controller, launch and egress registers, lane merges). The
        design needs no change, because the size is an estimate.
-     - Section 13.9 added with the placed cells by class (``make cell-classes``). The top's size by block is open.
+     - Section 13.9 added with the placed cells by class (``make cell-classes``). Section 1.3 now gives the top's synthesized size by block (tile-route-10, ``make tile-blocks``), and its explanation of the top's size is corrected.
 
    * - D11
      - Section 13.5 counts 1,048 ingress and 1,068 egress pins, which are the widths for 16 queues.
@@ -489,7 +489,7 @@ each with its failing case.
      - low
      - Recount for 8 queues and for the placed partition. The spine still fits, with about 2,648
        wires on 3,656 tracks (72%).
-     - Fixed in section 13.5 from the pin order tables of tile-route-9 and part-route-6. Section 13.3 is not recounted.
+     - Fixed in section 13.5 from the pin order tables of tile-route-10 and part-route-7. Section 13.3 now counts 2,347 nets across the spine in tile-route-10 (``make spine-cut``), 69 of them resets and scan, which would take 64% of the M5 and M7 tracks.
 
    * - D12
      - The die is 1.251 times as tall as wide, against about 1.3 in the requirements.

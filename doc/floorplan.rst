@@ -14,16 +14,18 @@ pair rows on both sides of a vertical spine, which holds the controller, the ing
 the read crossbar. The egress foot lies in the strip along the south edge east of the notch. The
 layout of the tile with the partitions merged is shown below, with the cells on M1 in grey, the
 signal routing of M3 to M5 as lines and the SRAMs, which are black boxes in the GDS, drawn dark
-from their abstracts (``make merged-picture``, tile-route-5).
+from their abstracts (``make merged-picture``). The picture was made from the GDS of tile-route-9,
+whose outline, pair rows and pins are those of tile-route-10.
 
 .. image:: images/gpb_tile_merged.png
    :width: 420
    :alt: Merged tile GDS with the partitions' SRAMs, cells and routing
 
-Every figure below names the run that produced it. Most of the tile's figures come from
-tile-route-5 and the partition's from part-route-3; the outline, the pair rows and the pins are
-the same in the later runs, and the drops come from tile-route-9 and part-route-6. The planned sizes and their derivations are given in the
-Galeras-PB specification, section 13.
+Every figure below names the run that produced it. The tile's figures come from tile-route-10 and
+the partition's from part-route-7. The partition's whole sign-off run on part-route-7 passes.
+The tile's sign-off figures come from its checks run on their own on tile-route-10, since its
+whole sign-off run has been made only on the previous layout. The planned sizes and their
+derivations are given in the Galeras-PB specification, section 13.
 
 2 Outline and keep-outs
 =======================
@@ -34,11 +36,11 @@ listed below.
 =================================  ======================  ==================================
 Figure                             Value                   Run
 =================================  ======================  ==================================
-Bounding box                       475.092 x 594.270 um    tile-route-5, floorplan check
-Height over width                  1.251                   tile-route-5, floorplan check
-Notch, south-west corner           118.800 x 118.800 um    tile-route-5, floorplan check
-Area of the L shape                268,220 um2             tile-route-5
-Area of the bounding box           282,333 um2             tile-route-5, sign-off
+Bounding box                       475.092 x 594.270 um    tile-route-10, floorplan check
+Height over width                  1.251                   tile-route-10, floorplan check
+Notch, south-west corner           118.800 x 118.800 um    tile-route-10, floorplan check
+Area of the L shape                268,220 um2             tile-route-10, DEF
+Area of the bounding box           282,333 um2             tile-route-10, DEF
 =================================  ======================  ==================================
 
 The sizes follow from the partition, the spine and the grid on which the partitions stand. The width
@@ -71,7 +73,7 @@ Partition columns                  no rows of the tile, and the tile's signals c
 
 Each pair row holds a west partition in R0, flush with the west edge, and an east partition in
 MY, flush with the east edge. Both face their pin edge to the spine, and one partition layout
-serves both orientations. The instances are placed as below (tile-route-5). The origin is the
+serves both orientations. The instances are placed as below (tile-route-10). The origin is the
 lower left corner of the instance's outline.
 
 ===========  =========  ====  ===========  ==================  ===============
@@ -118,9 +120,9 @@ of its area.
 ==============================  ======================  ==================================
 Figure                          Value                   Run
 ==============================  ======================  ==================================
-Spine width                     100.276 um              tile-route-5, floorplan check
-Cells in the spine              8,422 um2, 17.7%        tile-route-5, placement
-Cells in the foot               799 um2                 tile-route-5, placement
+Spine width                     100.276 um              tile-route-10, DEF
+Cells in the spine              8,231 um2, 17.3%        tile-route-10, placement
+Cells in the foot               741 um2                 tile-route-10, placement
 ==============================  ======================  ==================================
 
 5 Channels
@@ -133,9 +135,9 @@ rows and the gap above the notch remain. Their widths are listed below, against 
 ==============================  ==========  ======================
 Channel                         Width       Run
 ==============================  ==========  ======================
-Between pair rows (three)       10.530 um   tile-route-5
-Lowest pair row to notch line   2.160 um    tile-route-5
-Partition to die edge           0           tile-route-5
+Between pair rows (three)       10.530 um   tile-route-10
+Lowest pair row to notch line   2.160 um    tile-route-10
+Partition to die edge           0           tile-route-10
 ==============================  ==========  ======================
 
 6 Partition
@@ -147,18 +149,18 @@ so that the supply straps end clear of the pins there. Its figures are listed be
 ==============================  ======================  ==================================
 Figure                          Value                   Run
 ==============================  ======================  ==================================
-Outline                         187.408 x 110.430 um    part-route-3
-Core                            186.408 x 110.430 um    part-route-3
-Utilization, placed             55.3%                   part-route-3, floorplan check
-Utilization, sign-off           57.8%                   part-route-3, sign-off
-Cells, placed                   34,017                  part-route-3, sign-off
+Outline                         187.408 x 110.430 um    part-route-7, DEF
+Core                            186.408 x 110.430 um    part-route-7, floorplan check
+Utilization, placed             55.2%                   part-route-7, floorplan check
+Utilization, sign-off           56.8%                   part-route-7, sign-off
+Cells, placed                   31,592                  part-route-7, cell classes
 ==============================  ======================  ==================================
 
 Every SRAM stands upright. The cell SRAMs face their pins east into 14 um channels, bank 0 hanging
 from the north edge and bank 1 standing on the south edge, so that their columns interleave. The
 link SRAMs stand at the west edge, also facing east, and the check SRAMs stand at the east edge
 beside the 8 um pin channel and face their pins west into the logic. The placement of the routed
-partition is given below (part-route-3), with the origin at the lower left corner of each macro.
+partition is given below (part-route-7), with the origin at the lower left corner of each macro.
 
 ================================  ======================  ===========  ==================  ================
 Instance                          Macro                   Orientation  Origin (um)         Size (um)
@@ -179,13 +181,13 @@ Every macro has a halo of 1.0 um.
 The partition's signal pins all lie on its east edge (x = 187.408 um), on M4 and M6, which in
 the tile faces the spine. From north to south they hold the arrival lanes, then the commands,
 clocks, ring, scan and identity pins, then the results, which go on down the spine to the foot.
-The pin counts are listed below (part-route-3).
+The pin counts are listed below (part-route-7).
 
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Signal pins                     1,634 (1,085 on M4, 549 on M6)
-Span along the east edge        y = 1.040 to 108.972 um
+Signal pins                     1,638 (976 on M4, 662 on M6)
+Span along the east edge        y = 1.040 to 108.588 um
 Supply pins                     ``VDD`` and ``VSS`` straps on M6
 ==============================  ==========================================
 
@@ -224,17 +226,16 @@ shared out as 2.0% in the tile and 1.0% in a partition. The drops of the two lev
 their sums are listed below. The worst nodes of the two levels need not lie on one path, so each
 sum is an upper bound.
 
-=====  =================  ==================  =======  ======
-Rail   Tile               Partition           Sum      Budget
-=====  =================  ==================  =======  ======
-VDD    1.440%             0.530%              1.970%   3%
-VSS    1.543%             0.623%              2.166%   3%
-Run    tile-route-9       part-route-6
-=====  =================  ==================  =======  ======
+=====  ========================  ========================  ============  ======
+Rail   Tile                      Partition                 Sum           Budget
+=====  ========================  ========================  ============  ======
+VDD    1.444%                    0.736%                    2.180%        3%
+VSS    1.547%                    0.928%                    2.475%        3%
+Run    tile-route-10, sign-off   part-route-7, sign-off
+=====  ========================  ========================  ============  ======
 
-Both levels lie within their shares. The tile's worst nodes lie on its grid over the partitions
-(run record tile-ir-1). The figures were computed with each ``fakeram_256x128`` at 4 mW and
-each other SRAM at 1.5 mW.
+The figures are computed with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW, and
+the SRAMs' power is taken from these values and their views alone, so the drops are estimates.
 
 8 Clocks
 ========
@@ -247,32 +248,43 @@ spine edge. The entry points are listed below.
 =====  ============  ==========  =====  ======================  ==================
 Level  Port          Edge        Layer  Position (um)           Run
 =====  ============  ==========  =====  ======================  ==================
-Tile   ``clk``       north       M7     x = 233.104             tile-route-5
-Tile   ``ring_clk``  north       M5     x = 233.532             tile-route-5
-Part   ``clk``       east        M6     y = 40.976              part-route-3
-Part   ``ring_clk``  east        M6     y = 36.112              part-route-3
+Tile   ``clk``       north       M7     x = 231.760             tile-route-10
+Tile   ``ring_clk``  north       M7     x = 234.512             tile-route-10
+Part   ``clk``       east        M4     y = 33.228              part-route-7
+Part   ``ring_clk``  east        M6     y = 25.744              part-route-7
 =====  ============  ==========  =====  ======================  ==================
 
 The insertion delays from each clock port to its sinks are listed below, as the earliest and the
-latest arrival. They were read from the routed databases of the named runs with their extracted
-parasitics and the functional constraints, whose 5% derates they include. The tile's figures
-count the partitions' clock pins as sinks, and the partition's include the SRAM clock pins,
-which hang on the register leaves of its tree.
+latest arrival of a rising edge. They were read from the routed databases of the named runs with
+their extracted parasitics and the functional constraints, whose 5% derates they include. The
+tile's figures count the partitions' clock pins as sinks, and its earliest sink is a partition
+clock pin in every row. The partition's figures include the SRAM clock pins, which hang on the
+register leaves of its tree. The flat rows count the sinks of both levels from the tile's clock
+ports.
 
-=====  ============  ======  ========================  ========================  ============
-Level  Clock         Corner  Partition clock pins      All sinks                 Run
-=====  ============  ======  ========================  ========================  ============
-Tile   ``clk``       SS      281.7 to 356.8 ps         281.7 to 611.2 ps         tile-route-5
-Tile   ``clk``       FF      156.2 to 211.1 ps         156.2 to 348.2 ps         tile-route-5
-Tile   ``ring_clk``  SS      312.9 to 369.4 ps         312.9 to 468.2 ps         tile-route-5
-Tile   ``ring_clk``  FF      175.2 to 212.1 ps         175.2 to 265.4 ps         tile-route-5
-Part   ``clk``       SS      \-                        213.9 to 297.1 ps         part-route-3
-Part   ``ring_clk``  SS      \-                        85.9 to 104.6 ps          part-route-3
-=====  ============  ======  ========================  ========================  ============
+=====  ============  ======  ============  ============  ==========================
+Level  Clock         Corner  Earliest      Latest        Run
+=====  ============  ======  ============  ============  ==========================
+Tile   ``clk``       SS      279.4 ps      629.2 ps      tile-route-10
+Tile   ``clk``       FF      156.7 ps      352.8 ps      tile-route-10
+Tile   ``ring_clk``  SS      351.7 ps      496.2 ps      tile-route-10
+Tile   ``ring_clk``  FF      197.9 ps      283.8 ps      tile-route-10
+Part   ``clk``       SS      212.1 ps      296.3 ps      part-route-7
+Part   ``clk``       FF      117.7 ps      164.7 ps      part-route-7
+Part   ``ring_clk``  SS      81.6 ps       100.9 ps      part-route-7
+Part   ``ring_clk``  FF      43.6 ps       54.6 ps       part-route-7
+Flat   ``clk``       SS      493.4 ps      629.6 ps      tile-route-10, flat timing
+Flat   ``clk``       FF      275.7 ps      359.3 ps      tile-route-10, flat timing
+Flat   ``ring_clk``  SS      421.2 ps      505.3 ps      tile-route-10, flat timing
+Flat   ``ring_clk``  FF      238.1 ps      284.9 ps      tile-route-10, flat timing
+=====  ============  ======  ============  ============  ==========================
 
 The tile's tree counts the partition's latency inside, which its timing view carries, so each
-partition clock pin is reached about that much ahead of the tile's own registers. The mean ``clk``
-arrival at the tile's registers is 0.566 ns at SS with 28.7 ps of skew (tile-route-5, sign-off).
+partition clock pin is reached about that much ahead of the tile's own registers. In flat timing
+the mean ``clk`` arrival at the port registers of each partition lies within 37.2 ps of that at the
+registers on the other side of its boundary at SS, and within 19.6 ps at FF (tile-route-10, flat
+timing). The mean ``clk`` arrival at the tile's registers is 0.590 ns at SS with 12.0 ps
+of skew (tile-route-10, sign-off).
 
 9 Scan
 ======

@@ -13,12 +13,15 @@ Galeras-PB is delivered as one hard macro, ``gpb_tile``, which contains its eigh
 (``gpb_part``) already placed and routed. The chip sees only the tile. Its function, ports and
 registers are given in the Galeras-PB specification and the Galeras-PB interface specification.
 These notes give what the chip needs to place, power, clock, constrain and test the tile. The
-figures come from the routed tile of run tile-route-5 unless another run is named.
+figures come from the routed tile of run tile-route-10 and the routed partition of run
+part-route-7, and each names the run that made it. The partition's whole sign-off run on part-route-7 passes.
+The tile's sign-off figures come from its checks run on their own on tile-route-10, since its
+whole sign-off run has been made only on the previous layout.
 
 The hand-off views are made from the routed layouts of both levels by ``make handoff``, which
 writes them with their SHA-256 sums to ``build/handoff``, one folder a level. Each file is named
-after its level. The copy described here was made from the routed databases of tile-route-5 and
-part-route-3. The views are listed below with the target that builds each, which ``make
+after its level. The copy described here was made from the routed databases of tile-route-10 and
+part-route-7. The views are listed below with the target that builds each, which ``make
 handoff`` calls with ``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed
 layout.
 
@@ -34,27 +37,27 @@ layout.
      - tile
      - all
      - ``make gds-tile``
-     - tile-route-5
+     - tile-route-10
    * - ``gpb_tile.lef``
      - tile
      - all
      - ``make tile-views``
-     - tile-route-5
+     - tile-route-10
    * - ``gpb_tile_slow.lib``, ``gpb_tile_typical.lib``, ``gpb_tile_fast.lib``
      - tile
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
      - ``make tile-views``
-     - tile-route-5
+     - tile-route-10
    * - ``gpb_tile.v``
      - tile
      - all
      - ``make route-tile``
-     - tile-route-5
+     - tile-route-10
    * - ``gpb_tile_slow.spef``, ``gpb_tile_typical.spef``, ``gpb_tile_fast.spef``
      - tile
      - SS, TT and FF
      - ``make tile-spefs``
-     - tile-route-5
+     - tile-route-10
    * - ``gpb_tile.func.sdc``, ``gpb_tile.shift.sdc``
      - tile
      - modes ``func`` and ``shift``
@@ -64,27 +67,27 @@ layout.
      - partition
      - all
      - ``make gds-part``
-     - part-route-3
+     - part-route-7
    * - ``gpb_part.lef``
      - partition
      - all
      - ``make part-views``
-     - part-route-3
+     - part-route-7
    * - ``gpb_part_slow.lib``, ``gpb_part_typical.lib``, ``gpb_part_fast.lib``
      - partition
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
      - ``make part-views``
-     - part-route-3
+     - part-route-7
    * - ``gpb_part.v``
      - partition
      - all
      - ``make route-part``
-     - part-route-3
+     - part-route-7
    * - ``gpb_part_slow.spef``, ``gpb_part_typical.spef``, ``gpb_part_fast.spef``
      - partition
      - SS, TT and FF
      - ``make part-spefs``
-     - part-route-3
+     - part-route-7
    * - ``gpb_part.func.sdc``, ``gpb_part.shift.sdc``
      - partition
      - modes ``func`` and ``shift``
@@ -138,11 +141,8 @@ taken from the flow or from the chip's own views.
        registers. The chip's timer needs that helper, or the budgets must be given against the
        clock alone.
 
-The constraints are copied from the commit that makes the copy, not from the run. The
-partition's budgets were moved after tile-route-5 (Galeras-PB specification, section 13.6), so the
-partition's SDC files of this copy are newer than part-route-3, whose timing views were written
-from the budgets before the move. The next run of both levels brings layouts and constraints
-together again.
+The constraints are copied from the commit that makes the copy, not from the run. Both
+tile-route-10 and part-route-7 were built with the constraint files of this copy.
 
 The SRAMs are the kit's ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``, which
 have abstracts and timing views but no layout. Their layout must be merged at the chip level from
@@ -152,12 +152,13 @@ the memory compiler's views of the same names.
 ==================
 
 The tile is a rectangle of 475.092 x 594.270 um less a south-west notch of 118.8 x 118.8 um, or
-268,220 um2. The notch is kept free on every layer, M1 to M9, for the neighbouring ingress
-pipeline's TCAM. The LEF gives the bounding box as its size and covers the rest of the L shape with
-obstructions, so the notch stays open to the chip's placer and router.
+268,220 um2 (tile-route-10, floorplan check). The notch is kept free on every layer, M1 to M9,
+for the neighbouring ingress pipeline's TCAM. The LEF gives the bounding box as its size and
+covers the rest of the L shape with obstructions, so the notch stays open to the chip's placer and
+router.
 
 The signal pins sit on two edges, on the vertical layers M5 and M7, as given below for the routed
-tile of tile-route-6.
+tile of tile-route-10.
 
 .. list-table::
    :header-rows: 1
@@ -168,32 +169,34 @@ tile of tile-route-6.
      - Ports
    * - North
      - 189.5 to 285.6
-     - 1,190
+     - 1,190 (595 on M5, 595 on M7)
      - ingress, ring, clocks, resets, ``scan_en`` and ``scan_in``
    * - South, east of the notch
      - 137.3 to 337.7
-     - 1,097
+     - 1,097 (549 on M5, 548 on M7)
      - egress and ``scan_out``
 
 The position and layer of every pin, in order along its edge, are given in the Galeras-PB pin
 order document, and the outline, partitions, grid and clock entry points in the Galeras-PB
 floorplan note. The pin shapes are 24 nm wide and 84 nm deep on M5, and 32 nm wide and 70 nm deep
-on M7. The chip
-must route to them from outside the tile on the same layers. Signals inside the tile use M1 to M7, so M8 and M9 over the tile carry only the
-tile's supply straps.
+on M7. The chip must route to them from outside the tile on the same layers. Signals inside the
+tile use M1 to M7 (tile-route-10, router), so M8 and M9 over the tile carry only the tile's supply
+straps.
 
 3 Power
 =======
 
 The tile has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``. Each has 44 pin straps on M9,
-1.6 um wide at a 10.8 um pitch, which run the whole height of the tile. The chip's grid must drop
-onto every M9 strap. The LEF also lists the tile's lower supply shapes as parts of the same pins,
+1.6 um wide at a 10.8 um pitch, which run the whole height of the tile, or from the notch to the
+north edge in the eleven columns over the notch (tile-route-10). The chip's grid must drop onto
+every M9 strap. The LEF also lists the tile's lower supply shapes as parts of the same pins,
 but only the M9 straps are meant for connection.
 
 The static IR drop budget is 3% per rail from the tile's M9 pins to every cell, shared out as 2.0%
-in the top and 1.0% inside a partition. The figures below were computed with ideal supplies on the
-M9 straps, with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW. The chip's own
-drop to the M9 straps is outside this budget.
+in the top and 1.0% inside a partition. The figures below are computed with ideal supplies on the
+M9 straps, with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW. The SRAMs' power
+is taken from these values and their views alone, so the drops and the power are estimates. The
+chip's own drop to the M9 straps is outside this budget.
 
 .. list-table::
    :header-rows: 1
@@ -202,20 +205,20 @@ drop to the M9 straps is outside this budget.
      - Value
      - Run
    * - Worst static drop in the top, VDD
-     - 1.84%
-     - tile-route-5, sign-off
-   * - Worst static drop in the top, VSS (over the 2.0% share)
-     - 2.10%
-     - tile-route-5, sign-off
+     - 1.444%
+     - tile-route-10, sign-off
+   * - Worst static drop in the top, VSS
+     - 1.547%
+     - tile-route-10, sign-off
    * - Worst static drop inside a partition
-     - 0.624%
-     - part-route-3, sign-off
+     - 0.928% (VSS; VDD 0.736%)
+     - part-route-7, sign-off
    * - Power of the tile, partitions included
-     - 526.8 mW
-     - tile-route-5, sign-off
+     - 520.7 mW
+     - tile-route-10, sign-off
    * - Power of one partition
-     - 60.47 mW
-     - part-route-3, sign-off
+     - 59.79 mW
+     - part-route-7, sign-off
 
 4 Clocks and resets
 ===================
@@ -240,11 +243,59 @@ tile, which reaches the top's registers and the eight partition clock pins.
      - 30 ps, 8 ps
 
 The tree's insertion delay is carried by the timing views, so the chip's clock tree balances the
-tile's ``clk`` pin against its other sinks with the latency given there. At SS the tile's ``clk``
-tree reaches the partition clock pins 281.7 ps after the port at the earliest and the top's
-registers 611.2 ps after it at the latest. The partitions' own trees add about 258 ps to their
-registers, so the registers of both levels are clocked together. The mean ``clk`` arrival at the
-top's registers is 0.566 ns at SS, with 28.7 ps of skew (tile-route-5, sign-off).
+tile's ``clk`` pin against its other sinks with the latency given there. The views of tile-route-10
+give the latencies below for a rising edge at the clock pin, as their early
+(``min_clock_tree_path``) and late (``max_clock_tree_path``) tables over pin slews from 0 to about
+300 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Early latency (ps)
+     - Late latency (ps)
+     - Run
+   * - ``clk``
+     - SS
+     - 487.0 to 542.2
+     - 566.6 to 621.6
+     - tile-route-10, timing views
+   * - ``clk``
+     - TT
+     - 355.4 to 394.8
+     - 415.3 to 454.5
+     - tile-route-10, timing views
+   * - ``clk``
+     - FF
+     - 278.4 to 303.7
+     - 330.2 to 355.3
+     - tile-route-10, timing views
+   * - ``ring_clk``
+     - SS
+     - 402.7 to 468.7
+     - 440.3 to 506.2
+     - tile-route-10, timing views
+   * - ``ring_clk``
+     - TT
+     - 298.7 to 347.6
+     - 323.0 to 371.7
+     - tile-route-10, timing views
+   * - ``ring_clk``
+     - FF
+     - 236.3 to 269.1
+     - 256.9 to 289.6
+     - tile-route-10, timing views
+
+In the routed tile at SS the ``clk`` tree reaches the partition clock pins 279.4 ps after the port
+at the earliest and the top's registers 629.2 ps after it at the latest (tile-route-10, routed
+database with extracted parasitics). The partitions' own trees add 212.1 to 296.3 ps to their
+registers and SRAM clock pins at SS (part-route-7, routed), so the registers of both levels are
+clocked together. Flat timing of tile-route-10 at SS finds every register and SRAM clock pin of
+both levels clocked 493.4 to 629.6 ps after the ``clk`` port, and the mean arrival at the port
+registers of each partition within 37.2 ps of that on the other side of its boundary. The sign-off
+clocks check puts the mean ``clk`` arrival at the top's registers at 0.590 ns at SS, with
+12.0 ps of skew (tile-route-10, sign-off).
 
 ``rst_n`` and ``ring_rst_n`` are active low and may change at any time. Each passes a two-flop
 synchronizer in its own domain inside the tile. The only timing they need is the 1.0 ns bound from
@@ -306,14 +357,201 @@ Every crossing between ``clk`` and ``ring_clk`` lies inside the tile, behind a s
 held request word, and is bounded there by one ``clk`` period. The chip needs no exception for
 them.
 
+5.1 Partition budgets
+---------------------
+
+The partition's port budgets are the external delays of its own SDC, set against the mean clock
+arrival at the partition's registers in the same way as the tile's. They bind the tile's layout
+rather than the chip, and matter to the chip only where it times flat across the tile with the
+partition's netlist and parasitics (section 1). Each budget splits the period, less the 30 ps setup
+uncertainty, into the share outside the partition, which the top uses, and the share left inside.
+The hold budget is the least external delay. The outside must keep each input stable for at least
+its hold budget after the mean arrival, and an output hold budget of -10 ps lets the top capture up
+to 10 ps early while the partition keeps 10 ps of hold inside. The budgets are derived in the
+Galeras-PB specification, section 13.6, and are listed below in ps. The hold budget of each group
+is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Direction
+     - Clock
+     - Budget, ``func``
+     - Left inside, ``func``
+     - Budget, ``shift``
+     - Left inside, ``shift``
+     - Hold budget
+   * - Commands
+     - ``arr_data``, ``wr_*``, ``rd_*``, ``lw_*``, ``fr_credit``, ``core_reset``
+     - in
+     - ``clk``
+     - 755
+     - 215
+     - 4,000
+     - 5,970
+     - 25
+   * - Results
+     - ``cell_*``, ``link_*``, ``fr_valid``, ``fr_row``
+     - out
+     - ``clk``
+     - 710
+     - 260
+     - 4,000
+     - 5,970
+     - -10
+   * - Ring inputs
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``, ``ring_reset``
+     - in
+     - ``ring_clk``
+     - 3,000
+     - 970
+     - 9,000
+     - 970
+     - 25
+   * - Ring outputs
+     - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - 3,000
+     - 970
+     - 9,000
+     - 970
+     - 0
+   * - ``clk`` scan inputs
+     - ``scan_in[2:0]``
+     - in
+     - ``clk``
+     - 800
+     - 170
+     - 6,000
+     - 3,970
+     - 25
+   * - ``clk`` scan outputs
+     - ``scan_out[2:0]``
+     - out
+     - ``clk``
+     - 800
+     - 170
+     - 6,000
+     - 3,970
+     - 0
+   * - Ring scan input
+     - ``scan_in[3]``
+     - in
+     - ``ring_clk``
+     - 3,000
+     - 970
+     - 6,000
+     - 3,970
+     - 25
+   * - Ring scan output
+     - ``scan_out[3]``
+     - out
+     - ``ring_clk``
+     - 3,000
+     - 970
+     - 6,000
+     - 3,970
+     - 0
+   * - Identity
+     - ``part_id``
+     - in
+     - ``clk``
+     - 650, four-cycle path
+     - 3,320
+     - 4,000, four-cycle path
+     - 35,970
+     - 0
+   * - Scan enable
+     - ``scan_en``
+     - in
+     - \-
+     - held low by case analysis
+     - \-
+     - held high by case analysis
+     - \-
+     - \-
+
+The eight partition instances stand in four pair rows. ``u_part0``, ``u_part2``, ``u_part4`` and
+``u_part6`` are placed in R0 west of the spine, and ``u_part1``, ``u_part3``, ``u_part5`` and
+``u_part7`` are mirrored (MY) east of it (tile-route-10, DEF). Flat timing of tile-route-10 judges
+every budget in each of the eight contexts. The figures of mode ``func`` are listed below in ps.
+The setup rows give the worst outside delay of the group at SS against its budget, and the hold
+rows the earliest outside delay at FF and at SS against its hold budget. Where a partition port
+meets a tile port with no register between, as the partition's scan ports and the ring ports of
+``u_part7`` do, its outside delay includes the tile port's own budget (section 5).
+
+====================  =========  ======  =======  =======  =======  =======  =======  =======  =======  =======
+Port group            Check      Budget  u_part0  u_part1  u_part2  u_part3  u_part4  u_part5  u_part6  u_part7
+                                         (R0)     (MY)     (R0)     (MY)     (R0)     (MY)     (R0)     (MY)
+====================  =========  ======  =======  =======  =======  =======  =======  =======  =======  =======
+Commands              setup, SS  755       395.6    450.7    540.6    555.3    561.3    603.5    627.7    623.9
+\                     hold, FF   25         41.2     41.4     91.5     86.5    144.0    158.3    195.6    200.8
+\                     hold, SS   25         87.9     85.5    159.7    147.0    233.5    239.4    293.7    318.2
+Results               setup, SS  710       559.5    564.2    546.7    567.6    545.9    570.2    520.7    565.6
+\                     hold, FF   -10        14.1     15.1     33.2     28.7     75.0     83.9     72.2     71.9
+\                     hold, SS   -10         3.2      0.9     20.7     21.3    105.6    134.6    103.3    104.3
+Ring inputs           setup, SS  3,000     314.5    364.3    518.0    426.5    653.5    749.7    888.4  2,084.5
+\                     hold, FF   25         69.2     96.8     90.3     82.5    100.8     88.1     90.7     84.5
+\                     hold, SS   25        144.2    186.4    178.9    169.6    193.8    174.8    182.9    169.8
+Ring outputs          setup, SS  3,000     804.0    622.2    669.8    559.7    734.6    543.6    679.7  2,251.1
+\                     hold, FF   0          82.1    122.8     70.3     72.7     73.9     86.8     74.9     74.7
+\                     hold, SS   0         147.2    234.4    130.5    121.7    138.1    140.9    137.3    128.2
+``clk`` scan inputs   setup, SS  800       418.0    408.4    590.1    563.9    591.1    610.4    694.3    600.4
+\                     hold, FF   25         52.2     47.8    122.2    119.1    135.1    159.9    136.4    149.0
+\                     hold, SS   25         97.0     83.3    224.5    193.2    229.4    242.5    242.3    263.5
+``clk`` scan outputs  setup, SS  800       599.5    635.0    635.6    630.9    582.1    620.3    465.5    444.1
+\                     hold, FF   0         205.0    229.1    189.1    186.6    132.4    170.2     89.3     92.7
+\                     hold, SS   0         349.9    361.4    292.0    320.7    238.3    284.8    160.4    160.3
+Ring scan input       setup, SS  3,000   2,241.2  2,111.8  2,186.0  2,208.5  2,430.5  2,335.1  2,448.8  2,532.1
+\                     hold, FF   25         94.6     59.4    101.9    109.2    192.7    172.4    221.6    267.8
+\                     hold, SS   25        203.0    100.7    159.9    175.3    376.9    286.2    391.4    457.7
+Ring scan output      setup, SS  3,000   2,506.4  2,624.3  2,443.3  2,408.5  2,331.6  2,312.9  2,146.4  2,148.2
+\                     hold, FF   0         301.5    344.9    235.4    246.5    208.9    195.1    105.4    101.8
+\                     hold, SS   0         524.4    617.2    444.0    427.3    345.3    326.5    173.5    172.8
+====================  =========  ======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Every budget is met in all eight contexts. In mode ``func`` the least setup margin outside a
+partition is 105.7 ps (``clk`` scan inputs of ``u_part6``) and the least hold margin is 10.9 ps
+(results of ``u_part1`` at SS). The ``part_id`` inputs are tied to constants in the tile and are
+not timed, and one of the 292 result pins is left unloaded by the tile and not timed either.
+
+The worst outside delays of mode ``shift`` at SS are listed below in ps (tile-route-10, flat
+timing). The earliest outside delays of mode ``shift`` equal those of mode ``func`` above, at both
+corners, and meet the same hold budgets. In ``shift`` the ring scan input is judged for hold among
+the ring inputs, whose earliest outside delay is then 59.4 ps at FF (``u_part1``).
+
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+Port group            Budget  u_part0  u_part1  u_part2  u_part3  u_part4  u_part5  u_part6  u_part7
+                              (R0)     (MY)     (R0)     (MY)     (R0)     (MY)     (R0)     (MY)
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+Commands              4,000     395.6    450.7    540.6    555.3    561.3    603.5    627.7    623.9
+Results               4,000     559.5    564.2    546.7    567.6    545.9    570.2    520.7    565.6
+Ring inputs           9,000     314.5    364.3    518.0    426.5    653.5    749.7    888.4  4,484.5
+Ring outputs          9,000     804.0    622.2    669.8    559.7    734.6    543.6    679.7  4,651.1
+``clk`` scan inputs   6,000   4,118.0  4,108.4  4,290.1  4,263.9  4,291.1  4,310.4  4,394.3  4,300.4
+``clk`` scan outputs  6,000   4,299.5  4,335.0  4,335.6  4,330.9  4,282.1  4,320.3  4,165.5  4,144.1
+Ring scan input       6,000   4,241.2  4,111.8  4,186.0  4,208.5  4,430.5  4,335.1  4,448.8  4,532.1
+Ring scan output      6,000   4,506.4  4,624.3  4,443.3  4,408.5  4,331.6  4,312.9  4,146.4  4,148.2
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+
+In mode ``shift`` the least setup margin outside a partition is 1,375.7 ps (ring scan output of
+``u_part1``). Flat timing of tile-route-10 meets every path in both modes, with a worst setup slack
+of +23.1 ps at SS and a worst hold slack of +2.9 ps at FF. Its paths through an SRAM rest on the
+macros' typical-only timing model, derated as in the views (section 1), so their slacks are
+estimates.
+
 6 Scan
 ======
 
 The tile has 41 full-scan chains, which the chip connects to its tester ports. ``scan_en`` high
 selects shift in every scan flip-flop and opens every clock gate. Both clock ports then carry the
 tester clock of mode ``shift``. Every scan input is on the north edge and every scan output on the
-south edge. The chains are listed below, with their lengths in the routed netlists of run
-tile-route-9 (the same as in tile-route-6), where p is the partition (``u_part0`` to ``u_part7``).
+south edge. The chains are listed below, with their lengths as traced and shifted in simulation of
+the routed netlists of tile-route-10 and part-route-7, where p is the partition (``u_part0`` to
+``u_part7``).
 
 .. list-table::
    :header-rows: 1
@@ -348,11 +586,15 @@ clock per capture or treat the flip-flops at the crossings as unknown.
 The chip may join chains to save tester ports, but only chains of one clock, and with a lockup
 latch at every join between two tiles, because their clock trees are not balanced to each other.
 A joined chain takes the sum of its parts in shift cycles, so joining the nine ``ring_clk`` chains
-of one tile (1,745 flip-flops) keeps the pattern at 1,589 cycles, while joining two ``clk`` chains
-doubles it.
+of one tile (1,745 flip-flops) lengthens the pattern from 1,589 to 1,745 cycles, while joining two
+``clk`` chains doubles it.
 
 7 Open items
 ============
 
-The design is not signed off. The items still open, with their figures, are listed in the
-README's targets table and in the sign-off pending list of the repository.
+The design is not signed off. The partition's whole sign-off run on part-route-7 gives SIGNOFF
+PASS. The tile's checks of slack, electrical rules, clocks, IR drop and power were run on their
+own on tile-route-10 and pass, with +52.9 ps of setup at SS and +2.7 ps of hold at FF
+(tile-route-10, sign-off slack check), but its whole sign-off run on this layout has not been
+made. Paths through an SRAM are estimates at both levels (section 1). The open items of the design
+are listed in the README of the repository, section 2, and the sign-off pending list holds none.

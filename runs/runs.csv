@@ -23,5 +23,5 @@ part-route-5,gpb_part,0ff97ff,detailed route and sign-off (hold missed),,,-4.0,,
 tile-route-8,gpb_tile,0ff97ff,detailed route and flat timing,+35.2,0,+0.3,,0,268220,tile-route-9.rst
 part-route-6,gpb_part,122ca71,detailed route and whole sign-off,,,,,0,20695,tile-route-9.rst
 tile-route-9,gpb_tile,122ca71,detailed route and flat timing,+28.1,0,+0.5,,0,268220,tile-route-9.rst
-part-route-7,gpb_part,6b4eddf,detailed route and sign-off slack,+15.4,0,+11.0,,0,20695,tile-route-10.rst
+part-route-7,gpb_part,6b4eddf,detailed route and whole sign-off,+15.4,0,+11.0,,0,20695,tile-route-10.rst
 tile-route-10,gpb_tile,6b4eddf,detailed route and flat timing,+23.1,0,+2.9,,0,268220,tile-route-10.rst

@@ -7,20 +7,20 @@ gpb_part,bench_read_latency_min,10
 gpb_part,bench_refill_departure_rate,3.883
 gpb_part,bench_window_end_ns,2484.5
 gpb_part,bench_window_start_ns,484.5
-gpb_part,cell_area_um2,4728.95
+gpb_part,cell_area_um2,4690.37
 gpb_part,core_area_um2,20585
 gpb_part,die_area_um2,20695.5
 gpb_part,excepted_endpoints,164
 gpb_part,exceptions,10
-gpb_part,hold_slack_ns,0.012955
+gpb_part,hold_slack_ns,0.011043
 gpb_part,max_delays_ns,1
 gpb_part,multicycles,7
 gpb_part,period_ns,1
-gpb_part,power_mw,59.6519
-gpb_part,setup_slack_ns,0.02187
+gpb_part,power_mw,59.7904
+gpb_part,setup_slack_ns,0.015406
 gpb_part,synth_cells,25034
 gpb_part,timed_endpoints,22420
-gpb_part,wire_length_um,348945
+gpb_part,wire_length_um,346654
 gpb_tile,bench_arrival_rate,4
 gpb_tile,bench_cycles,4065
 gpb_tile,bench_departure_rate,3.9925

@@ -95,3 +95,62 @@ SS, and hold from +13.0 ps to +11.0 ps.
 The own checks of ``make own-checks`` pass on both routed netlists: the
 shift through 4 and 41 chains, reset from X at both levels, the partitions'
 static identifiers, and SLVT shares of 3.4% and 13.4%.
+
+3 Sign-off runs
+---------------
+
+The partition's whole sign-off run on part-route-7 (``signoff run
+signoff/gpb_part.toml -j 4 --record``, 45 min) passes::
+
+    PASS  slack        36 of 36 items passed, 480 s
+    PASS  ir           2 of 2 items passed, 2226 s
+    PASS  drc          3 of 3 items passed, 2485 s
+    PASS  mutants      2 of 2 items passed, 2717 s
+    SIGNOFF PASS gpb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +15.4 ps at SS, hold +11.0 ps at FF, power 59.79 mW,
+mutants 93.3% and 100%, utilization 56.8%. The static drop rose to 0.736%
+on VDD and 0.928% on VSS, from 0.530% and 0.623% in part-route-6::
+
+    drop/VSS: 0.92786 % (at most 1), 6.5 mV at clkbuf_leaf_3_clk (81.756, 71.28)
+
+That leaves 0.07% of the partition's share. The worst node lies beside a
+leaf buffer of the ``clk`` tree. The cause of the rise was not traced.
+
+A first attempt at this run was stopped by the machine's memory guard while
+a CI run was started beside it, and gave no verdict. Before it, sign-off's
+early check of the placed partition in CI refused the new budgets::
+
+    fail input_delay/func: ring_in_data[0], ring_in_data[10], ring_in_data[11] and 48 more: [0.025, 3] ns as written at SS (min at most 0, max at least 3)
+
+because the partition's sign-off configuration still held the ring inputs
+to a hold budget of 0 ps and 5.0 ns in ``shift``. The configuration now
+holds the moved budgets (b3b2c82), and the early check passes.
+
+The tile's checks of slack, electrical rules and clocks were run on their
+own (``signoff run signoff/gpb_tile.toml --only slack,electrical,clocks -j
+4``). Slack and electrical rules pass. The worst slacks of the slack check's
+reports are +52.9 ps of setup at SS and +2.7 ps of hold at FF, against
++38.4 ps and +0.6 ps on tile-route-9::
+
+    PASS  electrical   13 of 13 items passed, 3602 s
+    PASS  slack        36 of 36 items passed, 3602 s
+    PASS  clocks       16 of 16 items passed, 11377 s
+    figures: period_ns=1 setup_slack_ns=0.05287 hold_slack_ns=0.002693
+
+The clocks check puts the mean ``clk`` arrival at the top's registers at
+0.590 ns at SS, with 12.0 ps of skew and 5.5 ps at the port registers. The
+tile's checks of IR drop and power (``--only ir,power -j 2``) pass::
+
+    drop/VDD 1.4439 % (at most 2), 10.1 mV at u_part2 (18.544, 414.227)
+    drop/VSS 1.5469 % (at most 2), 10.8 mV at u_part1 (455.641, 534.336)
+    total 520.7 mW on the run test=workload, mode func, corner TT
+
+With the partition's drop the sums are 2.180% on VDD and 2.475% on VSS,
+within 3% per rail.
+
+Not checked in this record: the tile's whole sign-off run on tile-route-10
+(DRC, LVS, routing, equivalence and function checks). Those rest on the
+whole run of tile-route-9, whose constraints differ only in the
+partition's budgets. The release run of ``make signoff`` from a clean
+checkout is to rebuild both layouts and sign them off whole.
