@@ -109,3 +109,16 @@ Not checked in this record: the whole sign-off run of the tile on
 tile-route-9, which takes about five hours, and so its DRC, LVS, routing,
 equivalence and function checks on this layout. The clocks check of the
 ``--only`` run had not ended when this record was written.
+
+Whole sign-off run
+------------------
+
+The tile's whole run, ``signoff run signoff/gpb_tile.toml -j 13 --record``
+from a worktree at commit f5f39de with the layouts of this record, started at
+03:36 UTC on 25 December 2026. The machine was shut down at about 08:00 UTC,
+before the routing check and the levels, goals and record steps had ended,
+and its output folder, log and record were lost with it. The checks that had
+reported by then (DRC and LVS among them) passed, but no line of their
+reports was kept, so this record holds no figure from that run and the
+tile's whole sign-off stays unrun on a kept record. The release run of
+``make signoff`` from a clean checkout replaces it.
