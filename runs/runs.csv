@@ -25,3 +25,5 @@ part-route-6,gpb_part,122ca71,detailed route and whole sign-off,,,,,0,20695,tile
 tile-route-9,gpb_tile,122ca71,detailed route and flat timing,+28.1,0,+0.5,,0,268220,tile-route-9.rst
 part-route-7,gpb_part,6b4eddf,detailed route and whole sign-off,+15.4,0,+11.0,,0,20695,tile-route-10.rst
 tile-route-10,gpb_tile,6b4eddf,detailed route and flat timing,+23.1,0,+2.9,,0,268220,tile-route-10.rst
+release-1.0,gpb_part,a7db809,make signoff from a clean checkout,+15.4,0,+11.0,,0,20695,release-1.0.rst
+release-1.0,gpb_tile,a7db809,make signoff from a clean checkout,+52.9,0,+2.7,,0,268220,release-1.0.rst

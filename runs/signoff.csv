@@ -23,23 +23,23 @@ gpb_part,timed_endpoints,22420
 gpb_part,wire_length_um,346654
 gpb_tile,bench_arrival_rate,4
 gpb_tile,bench_cycles,4065
-gpb_tile,bench_departure_rate,3.9925
+gpb_tile,bench_departure_rate,3.9875
 gpb_tile,bench_read_latency_max,10
 gpb_tile,bench_read_latency_min,10
 gpb_tile,bench_refill_departure_rate,3.883
 gpb_tile,bench_window_end_ns,2484.5
 gpb_tile,bench_window_start_ns,484.5
-gpb_tile,cell_area_um2,10693.7
+gpb_tile,cell_area_um2,9968.89
 gpb_tile,core_area_um2,211541
 gpb_tile,die_area_um2,282333
 gpb_tile,excepted_endpoints,240
 gpb_tile,exceptions,14
-gpb_tile,hold_slack_ns,0.012254
+gpb_tile,hold_slack_ns,0.002693
 gpb_tile,max_delays_ns,1
 gpb_tile,period_ns,1
-gpb_tile,power_mw,526.85
+gpb_tile,power_mw,520.654
 gpb_tile,read_latency_spread,0
-gpb_tile,setup_slack_ns,0.005078
-gpb_tile,synth_cells,36978
-gpb_tile,timed_endpoints,72116
-gpb_tile,wire_length_um,2.30877e+06
+gpb_tile,setup_slack_ns,0.05287
+gpb_tile,synth_cells,36901
+gpb_tile,timed_endpoints,72222
+gpb_tile,wire_length_um,2.19183e+06
