@@ -14,17 +14,16 @@ pair rows on both sides of a vertical spine, which holds the controller, the ing
 the read crossbar. The egress foot lies in the strip along the south edge east of the notch. The
 layout of the tile with the partitions merged is shown below, with the cells on M1 in grey, the
 signal routing of M3 to M5 as lines and the SRAMs, which are black boxes in the GDS, drawn dark
-from their abstracts (``make merged-picture``). The picture was made from the GDS of tile-route-9,
-whose outline, pair rows and pins are those of tile-route-10.
+from their abstracts (``make merged-picture``). The picture was made from the GDS of release-1.0,
+whose layouts are those of tile-route-10 and part-route-7.
 
 .. image:: images/gpb_tile_merged.png
    :width: 420
    :alt: Merged tile GDS with the partitions' SRAMs, cells and routing
 
 Every figure below names the run that produced it. The tile's figures come from tile-route-10 and
-the partition's from part-route-7. The partition's whole sign-off run on part-route-7 passes.
-The tile's sign-off figures come from its checks run on their own on tile-route-10, since its
-whole sign-off run has been made only on the previous layout. The planned sizes and their
+the partition's from part-route-7. The release run release-1.0 rebuilt both layouts from a clean
+checkout and came out identical to them, and its sign-off figures stand for both. Both levels give SIGNOFF PASS there. The planned sizes and their
 derivations are given in the Galeras-PB specification, section 13.
 
 2 Outline and keep-outs

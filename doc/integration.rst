@@ -14,16 +14,17 @@ Galeras-PB is delivered as one hard macro, ``gpb_tile``, which contains its eigh
 registers are given in the Galeras-PB specification and the Galeras-PB interface specification.
 These notes give what the chip needs to place, power, clock, constrain and test the tile. The
 figures come from the routed tile of run tile-route-10 and the routed partition of run
-part-route-7, and each names the run that made it. The partition's whole sign-off run on part-route-7 passes.
-The tile's sign-off figures come from its checks run on their own on tile-route-10, since its
-whole sign-off run has been made only on the previous layout.
+part-route-7, and each names the run that made it. The release run release-1.0 rebuilt both layouts from
+a clean checkout at the release commit and came out identical to them (the same pin order tables,
+cells by class and flat timing), and its sign-off figures stand for both. Both levels give SIGNOFF
+PASS in that run, and the project's own checks pass.
 
 The hand-off views are made from the routed layouts of both levels by ``make handoff``, which
 writes them with their SHA-256 sums to ``build/handoff``, one folder a level. Each file is named
-after its level. The copy described here was made from the routed databases of tile-route-10 and
-part-route-7. The views are listed below with the target that builds each, which ``make
-handoff`` calls with ``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed
-layout.
+after its level. The copy described here was made by ``make handoff`` from the routed databases of
+release-1.0, whose layouts are those of tile-route-10 and part-route-7 named in the table. The
+views are listed below with the target that builds each, which ``make handoff`` calls with
+``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +593,8 @@ of one tile (1,745 flip-flops) lengthens the pattern from 1,589 to 1,745 cycles,
 7 Open items
 ============
 
-The design is not signed off. The partition's whole sign-off run on part-route-7 gives SIGNOFF
-PASS. The tile's checks of slack, electrical rules, clocks, IR drop and power were run on their
-own on tile-route-10 and pass, with +52.9 ps of setup at SS and +2.7 ps of hold at FF
-(tile-route-10, sign-off slack check), but its whole sign-off run on this layout has not been
-made. Paths through an SRAM are estimates at both levels (section 1). The open items of the design
-are listed in the README of the repository, section 2, and the sign-off pending list holds none.
+The design is signed off. The release run release-1.0 gives SIGNOFF PASS at both levels, with
++52.9 ps of setup at SS and +2.7 ps of hold at FF at the tile and +15.4 ps and +11.0 ps in the
+partition, and the project's own checks pass. Paths through an SRAM are estimates at both levels
+(section 1). The open items of the design are listed in the README of the repository, section 3,
+and the sign-off pending list holds none.
