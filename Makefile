@@ -144,6 +144,48 @@ tile-blocks-fails: $(TILE_NETLIST)
 	@grep -h 'no complete module' $(BLOCK_CHECKS)/cut_netlist.log
 	@echo "tile_blocks refused the cut netlist, as it must"
 
+# Power of both signed-off levels by class and block, with the gated flops,
+# the SRAMs' access rates, the hold buffers by endpoint and the top's repair
+# buffers by net. POWER_BUILD may name another build, such as a release's;
+# nothing is written there. The timer reads each routed layout at FF in a
+# session of its own.
+.PHONY: power-breakdown power-breakdown-fails
+POWER_BUILD   ?= $(BUILD)
+POWER_OUT     := $(BUILD)/power
+POWER_SESSION := openroad -no_init -no_splash -threads 4 -exit
+POWER_JUDGE    = python3 flow/checks/power_breakdown.py $(POWER_BUILD) \
+                 --records $(POWER_OUT)/$(PART).record $(POWER_OUT)/$(TILE).record
+POWER_PART_LIB = $(if $(filter $(TILE),$*),$(POWER_BUILD)/$(PART)/$(PART)_fast.lib)
+
+$(POWER_OUT)/%.record: $(POWER_BUILD)/signoff/%/layout/final.odb $(POWER_BUILD)/signoff/%/parasitics/FF.spef \
+                       constraints/%.func.sdc flow/checks/power_breakdown.tcl
+	@mkdir -p $(@D)
+	@echo "power: $* at FF"
+	@/usr/bin/time -f "$*: %e s wall, %M kB" -o $(POWER_OUT)/$*.time \
+	    env POWER_LEVEL=$* POWER_SIGNOFF=$(POWER_BUILD)/signoff/$* POWER_SDC=constraints/$*.func.sdc \
+	    POWER_PART_LIB=$(POWER_PART_LIB) POWER_RECORD=$@ \
+	    $(POWER_SESSION) -log $(POWER_OUT)/$*.log flow/checks/power_breakdown.tcl > /dev/null \
+	    || { rm -f $@; tail -n 3 $(POWER_OUT)/$*.log; exit 1; }
+	@cat $(POWER_OUT)/$*.time
+
+power-breakdown: $(POWER_OUT)/$(PART).record $(POWER_OUT)/$(TILE).record flow/checks/power_breakdown.py
+	$(POWER_JUDGE) > $(POWER_OUT)/power_breakdown.txt || { tail -n 1 $(POWER_OUT)/power_breakdown.txt; exit 1; }
+	@cat $(POWER_OUT)/power_breakdown.txt
+
+# A missing instance table, one cut short and one with a line of no power
+# must each be refused.
+power-breakdown-fails: $(POWER_OUT)/$(PART).record $(POWER_OUT)/$(TILE).record
+	@mkdir -p $(POWER_OUT)/refusals
+	head -n -1000 $(POWER_BUILD)/signoff/$(PART)/power/instances.tsv > $(POWER_OUT)/refusals/cut.tsv
+	sed '2s/\t[^\t]*$$/\tnone/' $(POWER_BUILD)/signoff/$(PART)/power/instances.tsv > $(POWER_OUT)/refusals/unparsed.tsv
+	@for bad in missing:'does not exist' cut:'adds up to' unparsed:'no number'; do \
+	    name=$${bad%%:*}; reason=$${bad#*:}; \
+	    if $(POWER_JUDGE) --instances $(PART)=$(POWER_OUT)/refusals/$$name.tsv > $(POWER_OUT)/refusals/$$name.log; then \
+	        echo "power_breakdown passed the $$name instance table"; exit 1; fi; \
+	    grep -h "$$reason" $(POWER_OUT)/refusals/$$name.log || { echo "power_breakdown refused $$name.tsv for another reason"; exit 1; }; \
+	done
+	@echo "power_breakdown refused the missing, cut and unparsed instance tables, as it must"
+
 # Floorplan and scan targets of the placed tile, and the check's refusal of a
 # turned partition
 .PHONY: ci-tile-check

@@ -28,10 +28,6 @@ CLASSES = [
 ]
 PLACED_OUT = ("fill", "taps", "blocks")
 
-parser = argparse.ArgumentParser()
-parser.add_argument("def_files", nargs="+", help="DEF of a placed or routed level")
-args = parser.parse_args()
-
 
 def fail(message):
     print(f"cell_classes: FAIL, {message}")
@@ -92,17 +88,26 @@ def read_counts(path):
 # -----------------------------------------------------------------------------
 # Table
 # -----------------------------------------------------------------------------
-columns = [read_counts(path) for path in args.def_files]
-labels = ["/".join(path.removesuffix(".def").split("/")[-2:]) for path in args.def_files]
-width = 2 + max(12, *(len(label) for label in labels))
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_files", nargs="+", help="DEF of a placed or routed level")
+    args = parser.parse_args()
 
-print(f"{'Class':<26}" + "".join(f"{label:>{width}}" for label in labels))
-for key, title, *_ in CLASSES:
-    if key in PLACED_OUT:
-        continue
-    print(f"{title:<26}" + "".join(f"{counts[key]:>{width},}" for counts in columns))
-placed = [sum(count for key, count in counts.items() if key not in PLACED_OUT) for counts in columns]
-print(f"{'placed cells':<26}" + "".join(f"{total:>{width},}" for total in placed))
-for key, title, *_ in CLASSES:
-    if key in PLACED_OUT:
+    columns = [read_counts(path) for path in args.def_files]
+    labels = ["/".join(path.removesuffix(".def").split("/")[-2:]) for path in args.def_files]
+    width = 2 + max(12, *(len(label) for label in labels))
+
+    print(f"{'Class':<26}" + "".join(f"{label:>{width}}" for label in labels))
+    for key, title, *_ in CLASSES:
+        if key in PLACED_OUT:
+            continue
         print(f"{title:<26}" + "".join(f"{counts[key]:>{width},}" for counts in columns))
+    placed = [sum(count for key, count in counts.items() if key not in PLACED_OUT) for counts in columns]
+    print(f"{'placed cells':<26}" + "".join(f"{total:>{width},}" for total in placed))
+    for key, title, *_ in CLASSES:
+        if key in PLACED_OUT:
+            print(f"{title:<26}" + "".join(f"{counts[key]:>{width},}" for counts in columns))
+
+
+if __name__ == "__main__":
+    main()

@@ -88,7 +88,8 @@ def read_netlist(path, top):
 # of the registers and clock gates it feeds. The lane merges hold no registers
 # and are known as the logic fed by the partitions' read outputs instead. Logic
 # that feeds only ports or partition inputs is given to the registers behind it.
-def assign(cells, master):
+# Another level passes its own home, which names the block of a register.
+def assign(cells, master, home=home):
     driver = {}
     readers = defaultdict(list)
     for index, (kind, _, pins) in enumerate(cells):
