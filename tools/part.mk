@@ -24,14 +24,18 @@ $(PART_NETLIST): $(SYNTH_BUILD)/$(PART).stamp
 # Layout stages
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before it and its own script.
-PART_COMMON  := flow/part/settings.tcl $(PART_SDC) constraints/$(PART).shift.sdc
+# laypnr's own settings, which the stage scripts source with their settings
+PART_TOOL_SETTINGS := tools/part_settings.tcl
+export PART_TOOL_SETTINGS
+
+PART_COMMON  := flow/part/settings.tcl $(PART_SDC) constraints/$(PART).shift.sdc $(PART_TOOL_SETTINGS)
 PART_INPUT_floorplan := $(PART_NETLIST)
 PART_INPUT_macros    := $(PART_BUILD)/floorplan.odb
 PART_INPUT_pins      := $(PART_BUILD)/macros.odb
 PART_INPUT_pdn       := $(PART_BUILD)/pins.odb
 PART_INPUT_scan      := $(PART_BUILD)/pdn.odb
 PART_INPUT_place     := $(PART_BUILD)/scan.odb
-PART_INPUT_cts       := $(PART_BUILD)/place.odb
+PART_INPUT_cts       := $(PART_BUILD)/place.odb flow/part/scan_order.tcl
 PART_INPUT_route     := $(PART_BUILD)/cts.odb
 PART_INPUT_eco       := $(PART_BUILD)/route.odb
 PART_INPUT_finish    := $(PART_BUILD)/eco.odb
