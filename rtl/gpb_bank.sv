@@ -155,8 +155,39 @@ module gpb_bank (
   // ---------------------------------------------------------------------------
   // Cell and check macros
   // ---------------------------------------------------------------------------
+  // A macro draws its clock power on every edge, enabled or not, so each one
+  // is clocked only in the cycles that access it. The gate samples the same
+  // enable that the macro does, which leaves its behaviour unchanged.
+  logic cell_low_clk;
+  logic cell_high_clk;
+  logic check_clk;
+
+  gpb_clock_gate u_cell_low_gate (
+    .clk         (clk),
+    .enable      (chip_enable_q),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (cell_low_clk)
+  );
+
+  gpb_clock_gate u_cell_high_gate (
+    .clk         (clk),
+    .enable      (chip_enable_q),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (cell_high_clk)
+  );
+
+  gpb_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (chip_enable_q),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (check_clk)
+  );
+
   gpb_sram_256x128 u_cell_low (
-    .clk          (clk),
+    .clk          (cell_low_clk),
     .chip_enable  (chip_enable_q),
     .write_enable (write_q),
     .address      (address_q),
@@ -165,7 +196,7 @@ module gpb_bank (
   );
 
   gpb_sram_256x128 u_cell_high (
-    .clk          (clk),
+    .clk          (cell_high_clk),
     .chip_enable  (chip_enable_q),
     .write_enable (write_q),
     .address      (address_q),
@@ -174,7 +205,7 @@ module gpb_bank (
   );
 
   gpb_sram_256x32 u_check (
-    .clk          (clk),
+    .clk          (check_clk),
     .chip_enable  (chip_enable_q),
     .write_enable (write_q),
     .address      (address_q),
@@ -272,12 +303,32 @@ module gpb_bank (
   assign drain_half = {14'd0, drain_entry};
   assign drain_mask = drain_row[0] ? {32'hffff_ffff, 32'h0000_0000} : {32'h0000_0000, 32'hffff_ffff};
 
+  logic links_write_clk;
+  logic links_read_clk;
+
+  gpb_clock_gate u_links_write_gate (
+    .clk         (clk),
+    .enable      (drain_valid),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (links_write_clk)
+  );
+
+  gpb_clock_gate u_links_read_gate (
+    .clk         (clk),
+    .enable      (read_match),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (links_read_clk)
+  );
+
   gpb_regfile_128x64 u_links (
-    .clk           (clk),
+    .write_clk     (links_write_clk),
     .write_enable  (drain_valid),
     .write_address (drain_row[7:1]),
     .write_data    ({drain_half, drain_half}),
     .write_mask    (drain_mask),
+    .read_clk      (links_read_clk),
     .read_enable   (read_match),
     .read_address  (read_row_selected[7:1]),
     .read_data     (link_word)
