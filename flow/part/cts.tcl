@@ -48,23 +48,33 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates
 # -----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off before the tree
-# and hung on its leaves after it.
-set sram_clocks {}
+# Every SRAM is clocked through a clock gate of its own, which the tree
+# builder takes as a sink like the other gates. A clock pin fed straight from
+# a port would put that SRAM on a macro tree of its own, well ahead of the
+# registers, so none is allowed.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend sram_clocks [list $iterm [[lindex [$net getBTerms] 0] getName]]
-        $iterm disconnect
+        if {[llength [$net getBTerms]]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is clocked from a port, not through a clock gate"
+        }
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        lappend sram_gates [list $gate $iterm]
     }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM clock pins behind clock gates"
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -86,95 +96,10 @@ foreach port {clk ring_clk} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Scan chains by clock leaf
 # -----------------------------------------------------------------------------
-# Each SRAM clock pin gets a pair of buffers: one beside the nearest leaf
-# buffer of its clock, fed from the same net, and one beside the SRAM pin. The
-# wire between them, up to 100 um where no register lies near an SRAM, then
-# loads neither the tree nor the SRAM pin's slew. Only leaves that reach the
-# clock port through buffers and inverters count, so that no SRAM is clocked
-# behind a clock gate.
-proc tree_port {inst} {
-    while {1} {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return "" }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
-        }
-        if {$input eq ""} { return "" }
-        set net [$input getNet]
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
-        }
-        if {$inst eq ""} { return "" }
-    }
-}
-
-proc buffer_between {name master input output x y} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]}  { $pin connect $input }
-        if {[$pin isOutputSignal]} { $pin connect $output }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set driver ""
-    set flops  0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr flops
-        }
-    }
-    if {$driver eq "" || $flops == 0} continue
-    set port [tree_port $driver]
-    if {$port eq ""} continue
-    dict lappend leaves $port $driver
-}
-
-set pin_buffer   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set index        0
-set sram_buffers {}
-foreach entry $sram_clocks {
-    lassign $entry iterm port
-    if {![dict exists $leaves $port]} {
-        error "cts: no leaf of the $port tree to hang [[$iterm getInst] getName] on"
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    foreach driver [dict get $leaves $port] {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $driver $distance] }
-    }
-    lassign $best sibling distance
-    set feed ""
-    foreach input [$sibling getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
-    }
-
-    set span  [odb::dbNet_create $block sram_clock_span_$index]
-    set local [odb::dbNet_create $block sram_clock_pin_$index]
-    $span  setSigType CLOCK
-    $local setSigType CLOCK
-    set head [buffer_between sram_clock_head_$index [$sibling getMaster] $feed $span {*}[$sibling getLocation]]
-    buffer_between sram_clock_tail_$index $pin_buffer $span $local $pin_x $pin_y
-    $iterm connect $local
-    lappend sram_buffers [list $head $iterm $port]
-    puts [format "cts: %s/%s from %s, %.1f um away" [[$iterm getInst] getName] \
-              [[$iterm getMTerm] getName] [$feed getName] [expr {$distance / double($dbu)}]]
-    incr index
-}
-global_connect
+source flow/part/scan_order.tcl
+order_scan_chains $block
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -189,10 +114,13 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # SRAM clock arrival
 # -----------------------------------------------------------------------------
-# An SRAM far from any leaf is clocked late by the wire to it. Its head buffer
-# is then fed one level further up the tree, as long as the SRAM is clocked
-# over 30 ps, about half a stage of the tree, after the mean of the registers
-# at SS.
+# An SRAM input holds 50 ps past the SRAM's clock, which is late by its gate,
+# so an SRAM clocked with the registers takes two or three hold buffers on
+# each data input. Each SRAM's gate is fed one level further up the tree
+# until the SRAM is clocked at least 20 ps ahead of the registers' mean at
+# FF. A level that puts it over 70 ps ahead, where the long wire from a
+# trunk buffer would load the tree, is taken back. The read data leaves the
+# SRAM 218 ps after its clock, so it keeps its hold and gains setup.
 proc rise_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -201,33 +129,85 @@ proc rise_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-for {set round 0} {$round <= 4} {incr round} {
-    set moved 0
-    foreach entry $sram_buffers {
-        lassign $entry head iterm port
-        set pin     [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set late_by [expr {[rise_arrival $pin slow] - [mean_clock_arrival $port slow]}]
-        set input   [$head findITerm A]
-        set driver  ""
-        foreach candidate [[$input getNet] getITerms] {
-            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-        }
-        puts [format "cts: round %d, %s %+.1f ps from the mean, fed from %s" $round \
-                  [get_full_name $pin] $late_by [[$input getNet] getName]]
-        if {$round == 4 || $late_by < 30 || $driver eq ""} continue
-        set upper ""
-        foreach candidate [$driver getITerms] {
-            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set upper [$candidate getNet] }
-        }
-        if {$upper eq ""} continue
-        $input disconnect
-        $input connect $upper
-        $head setLocation {*}[$driver getLocation]
-        incr moved
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    if {$moved == 0} break
+    return ""
+}
+
+proc upper_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set upper [$input getNet]
+                if {[llength [$upper getBTerms]]} { return "" }
+                return $upper
+            }
+        }
+    }
+    return ""
+}
+
+# A clock input moved up takes a wire from the upper buffer, which slows the
+# whole branch below that buffer, so it moves only where the upper buffer is
+# within reach. Fed from far up, the SRAM gates had put 25 to 50 ps more
+# between the mean and the latest register, which the top's tree does not
+# see.
+set feed_reach 30
+
+proc feed_distance {net inst} {
+    lassign [[net_driver $net] getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}
+}
+
+# Each entry is a clock input to move and the clock pins that it serves.
+proc feed_earlier {entries lead_min lead_max} {
+    set settled {}
+    set undo    {}
+    for {set round 0} {$round <= 3} {incr round} {
+        set moves {}
+        set mean  [mean_clock_arrival clk fast]
+        foreach entry $entries {
+            lassign $entry input pins
+            set sum 0.0
+            foreach pin $pins { set sum [expr {$sum + [rise_arrival $pin fast]}] }
+            set ahead [expr {$mean - $sum / [llength $pins]}]
+            set name  [get_full_name [lindex $pins 0]]
+            puts [format "cts: round %d, %s %.1f ps ahead of the mean at FF, fed from %s" $round \
+                      $name $ahead [[$input getNet] getName]]
+            if {[dict exists $undo $input] && $ahead > $lead_max} {
+                $input disconnect
+                $input connect [dict get $undo $input]
+                dict set settled $input 1
+                puts "cts: $name taken back to [[$input getNet] getName]"
+                continue
+            }
+            if {$round == 3 || $ahead >= $lead_min || [dict exists $settled $input]} continue
+            set upper [upper_net [$input getNet]]
+            if {$upper eq "" || [feed_distance $upper [$input getInst]] > $::feed_reach} continue
+            lappend moves $input [$input getNet]
+            $input disconnect
+            $input connect $upper
+        }
+        set undo $moves
+        if {![llength $moves]} break
+        estimate_parasitics -placement
+    }
     estimate_parasitics -placement
 }
+
+set entries {}
+foreach entry $sram_gates {
+    lassign $entry gate iterm
+    lappend entries [list [$gate findITerm CLK] [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+feed_earlier $entries 20 70
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -243,13 +223,16 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # The SRAM inputs need about 50 ps of hold at every corner, and timing of the
 # whole tile reads hold a few ps worse than the partition alone, so hold is
-# repaired to a margin. Setup keeps a margin too, so that every port budget
-# leaves some slack inside the partition.
-set hold_margin  15
-set setup_margin 10
+# repaired to a margin. Setup keeps a margin of 20 ps, so that every port
+# budget leaves some slack inside the partition: at 10 ps, sign-off read the
+# partition number's hop into the ring domain 14.8 ps from its bound.
+set hold_margin       15
+set input_hold_margin 5
+set setup_margin      20
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $func_sdc
+repair_hold $input_hold_margin
 
 # Scan shift runs both clocks from one tester clock, so the crossings that
 # the functional mode leaves without hold check are timed there. Its hold is
@@ -262,7 +245,8 @@ foreach corner {slow fast} {
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $shift_sdc
+repair_hold $input_hold_margin
 set_mode func
 
 detailed_placement

@@ -46,23 +46,26 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Setup and hold are repaired on the extracted routes of the finished
 # layout, in both modes, and each round is routed and extracted again. The
 # fillers make way for the new cells and are placed again after.
-set hold_margin  10
-set setup_margin 10
-set shift_sdc    constraints/gpb_part.shift.sdc
+set hold_margin       10
+set input_hold_margin 5
+set setup_margin      20
+set shift_sdc         constraints/gpb_part.shift.sdc
 set_mode shift
 foreach corner {slow fast} {
     define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
 }
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $shift_sdc
 set_mode func
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $func_sdc
 
 remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_wns -max
 report_wns -min
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $input_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 set fillers {}

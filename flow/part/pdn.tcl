@@ -24,7 +24,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.480 -pitch 5.400 -offset 2.000
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.480 -pitch 5.400 -offset 4.600
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.480 -pitch  5.400 -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}

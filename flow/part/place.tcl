@@ -16,12 +16,14 @@ save_stage global_place
 # -----------------------------------------------------------------------------
 # Ports and electrical repair
 # -----------------------------------------------------------------------------
-# Sign-off wants a buffer at every port that switches. scan_en is held by case
-# analysis, so its net is buffered by the repair of case ports, which gives it
-# a tree.
+# Sign-off wants a buffer at every port that switches, and setup repair would
+# take out a port buffer that no hold buffer follows, so they are kept.
+# scan_en is held by case analysis, so its net is buffered by the repair of
+# case ports, which gives it a tree.
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+keep_port_buffers
 
 # -----------------------------------------------------------------------------
 # Timing repair and legalization

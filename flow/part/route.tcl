@@ -58,8 +58,9 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
-set hold_margin  15
-set setup_margin 10
+set hold_margin       15
+set input_hold_margin 5
+set setup_margin      20
 
 # Slews are held 10% under their limits, which the extracted wires can
 # still take up. scan_en is held by case analysis in the functional mode,
@@ -70,7 +71,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $func_sdc
+repair_hold $input_hold_margin
 
 # Hold of the scan shift mode, as behind the tree
 set shift_sdc constraints/gpb_part.shift.sdc
@@ -81,7 +83,8 @@ foreach corner {slow fast} {
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+raise_hold_margin [expr {$hold_margin - $input_hold_margin}] $shift_sdc
+repair_hold $input_hold_margin
 set_mode func
 
 detailed_placement

@@ -92,3 +92,90 @@ proc save_stage {stage} {
     write_db  $build/$stage.odb
     write_def $build/$stage.def
 }
+
+# Port buffers that repair must neither take out nor resize
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "ports: $kept port buffers kept"
+}
+
+# -----------------------------------------------------------------------------
+# Hold margins
+# -----------------------------------------------------------------------------
+# An input register's hold is checked against its budget from the early
+# arrival at the register nearest the mean, with no credit for the common
+# tree, which flat timing of the top gives. Its repair therefore keeps a
+# smaller margin than the rest, whose margin is raised by extra hold
+# uncertainty at their clock pins.
+proc input_register {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {[[lindex [$net getBTerms] 0] getIoType] eq "INPUT"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc raise_hold_margin {extra sdc} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> uncertainty]} {
+        error "hold margin: $sdc sets no hold uncertainty"
+    }
+    set pins   {}
+    set inputs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        } elseif {[string match SDFH* [$master getName]]} {
+            if {[input_register $inst]} {
+                incr inputs
+            } else {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+    puts [format "hold margin: %.1f ps more at %d clock pins, none at %d input registers" $extra [llength $pins] $inputs]
+}
+
+# The platform bars its delay cells with every cell named *xp*. An input
+# register needs 20 to 30 ps more hold at FF, which took two buffers where
+# one delay cell serves, so the hold repairs use them.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    set_dont_use $delay_cells
+}
+
+# Options of the layout tool for the hold repair, from PART_TOOL_SETTINGS
+set hold_repair_options {}
+if {[info exists ::env(PART_TOOL_SETTINGS)] && $::env(PART_TOOL_SETTINGS) ne ""} {
+    source $::env(PART_TOOL_SETTINGS)
+}
+
