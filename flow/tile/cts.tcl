@@ -87,6 +87,46 @@ constrain_partition_hold_margin $hold_margin
 repair_timing -setup
 repair_timing -hold {*}$hold_repair_options
 
+# Hold buffers of the ingress cell bits
+# The hold repair strings its buffers between each ing_cell port and the
+# port buffer, where they serve the six entry registers of the bit, and it
+# gave the bits about twice the delay that their hold checks need. The last
+# buffers of each string are taken out again while the worst hold slack
+# through them, less their own delay, stays above 5 ps at both corners.
+set trim_margin 5
+set trimmed 0
+foreach port [get_ports {ing_cell[*]}] {
+    set chain {}
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^hold\d+$} [$inst getName]]} break
+        lappend chain [$inst getName]
+        set net [[$inst findITerm Y] getNet]
+    }
+    foreach name [lreverse $chain] {
+        set spare 1
+        foreach corner {slow fast} {
+            foreach pin {A Y} {
+                with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name/$pin]}
+                set early($pin) [lmap {match time} [regexp -all -inline {[rf] ([-0-9.]+):} $text] { set time }]
+            }
+            set delay [tcl::mathfunc::max {*}[lmap a $early(A) y $early(Y) { expr {$y - $a} }]]
+            with_output_to_variable text {
+                report_checks -path_delay min -corner $corner -through [get_pins $name/Y] -format end -digits 3
+            }
+            if {![regexp {\s([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack] || $slack - $delay < $trim_margin} {
+                set spare 0
+                break
+            }
+        }
+        if {!$spare} break
+        remove_buffers $name
+        incr trimmed
+    }
+}
+puts "cts: $trimmed hold buffers taken out behind the ing_cell ports"
+
 add_shift_mode
 set_mode shift
 constrain_partition_hold_margin $hold_margin constraints/gpb_tile.shift.sdc
