@@ -266,7 +266,6 @@ module gpb_ctrl #(
     gpb_free_cache u_cache (
       .clk        (clk),
       .core_reset (core_reset),
-      .scan_en    (scan_en),
       .push_valid (fr_in_valid[b]),
       .push_row   (fr_in_row[8*b +: 8]),
       .claim      (picked[b]),

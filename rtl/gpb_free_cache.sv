@@ -5,7 +5,6 @@
 module gpb_free_cache (
   input  logic       clk,
   input  logic       core_reset,
-  input  logic       scan_en,
   input  logic       push_valid,
   input  logic [7:0] push_row,
   input  logic       claim,
@@ -45,41 +44,17 @@ module gpb_free_cache (
   end
 
   // ---------------------------------------------------------------------------
-  // Entries, oldest in entry 0, one clock gate per entry
+  // Entries, oldest in entry 0
   // ---------------------------------------------------------------------------
-  // The gates open during reset, so the entries load while the count is zero.
-  // Entries at or above the count are never read.
-  for (genvar n = 0; n < 4; n++) begin : g_entry
-    logic       push_here;
-    logic       load;
-    logic       entry_clk;
-    logic [7:0] stored;
-
-    assign push_here = push_valid & (write_index == 3'(n));
-
-    gpb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .reset       (core_reset),
-      .gated_clk   (entry_clk)
-    );
-
-    if (n < 3) begin : g_shift
-      assign load = push_here | pop;
-
-      always_ff @(posedge entry_clk) begin
-        stored <= push_here ? push_row : entry[n+1];
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (pop && n < 3) begin
+        entry[n] <= entry[n+1];
       end
-    end else begin : g_last
-      assign load = push_here;
-
-      always_ff @(posedge entry_clk) begin
-        stored <= push_row;
+      if (push_valid && write_index == 3'(n)) begin
+        entry[n] <= push_row;
       end
     end
-
-    assign entry[n] = stored;
   end
 
   // ---------------------------------------------------------------------------

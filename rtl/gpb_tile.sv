@@ -598,7 +598,6 @@ module gpb_tile
   ) u_regs (
     .clk            (clk),
     .core_reset     (core_reset),
-    .scan_en        (scan_en),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -9,7 +9,6 @@ module gpb_tile_regs
 ) (
   input  logic                               clk,
   input  logic                               core_reset,
-  input  logic                               scan_en,
 
   input  logic                               reg_valid,
   input  logic                               reg_write,
@@ -78,23 +77,10 @@ module gpb_tile_regs
   assign write_strobe   = reg_valid & reg_write;
   assign overflow_clear = (write_strobe & (reg_addr == ADDR_STATUS)) ? reg_wdata[PORTS-1:0] : '0;
 
-  logic limit_write;
-  logic limit_clk;
-
-  assign limit_write = write_strobe & (reg_addr == ADDR_AWAY_LIMIT);
-
-  gpb_clock_gate u_limit_gate (
-    .clk         (clk),
-    .enable      (limit_write),
-    .test_enable (scan_en),
-    .reset       (core_reset),
-    .gated_clk   (limit_clk)
-  );
-
-  always_ff @(posedge limit_clk) begin
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       away_limit <= LENGTH_BITS'(AWAY_LIMIT_RESET);
-    end else begin
+    end else if (write_strobe & (reg_addr == ADDR_AWAY_LIMIT)) begin
       away_limit <= reg_wdata[LENGTH_BITS-1:0];
     end
   end
