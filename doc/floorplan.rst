@@ -257,8 +257,9 @@ The insertion delays from each clock port to its sinks are listed below, as the 
 latest arrival of a rising edge. They were read from the routed databases of the named runs with
 their extracted parasitics and the functional constraints, whose 5% derates they include. The
 tile's figures count the partitions' clock pins as sinks, and its earliest sink is a partition
-clock pin in every row. The partition's figures include the SRAM clock pins, which hang on the
-register leaves of its tree. The flat rows count the sinks of both levels from the tile's clock
+clock pin in every row. The partition's figures include the SRAM clock pins, which in these runs
+hang on the register leaves of its tree. From recovery-1 each SRAM is clocked through a clock gate
+fed from the tree, up to 70 ps ahead of the registers' mean at FF. The flat rows count the sinks of both levels from the tile's clock
 ports.
 
 =====  ============  ======  ============  ============  ==========================

@@ -28,3 +28,5 @@ tile-route-10,gpb_tile,6b4eddf,detailed route and flat timing,+23.1,0,+2.9,,0,26
 release-1.0,gpb_part,a7db809,make signoff from a clean checkout,+15.4,0,+11.0,,0,20695,release-1.0.rst
 release-1.0,gpb_tile,a7db809,make signoff from a clean checkout,+52.9,0,+2.7,,0,268220,release-1.0.rst
 power-1,gpb_tile,a7db809,power and added cells of release-1.0 (sign-off outputs read),,,+2.7,,,268220,power-1.rst
+recovery-1,gpb_part,9953e22,partition to GDS with SRAM clock gates and sign-off,+17.8,0,+10.7,,0,20695,recovery-1.rst
+recovery-1,gpb_tile,9953e22,tile to GDS on that partition and flat timing,+33.5,0,+0.2,,,268220,recovery-1.rst
