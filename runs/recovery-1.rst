@@ -153,6 +153,18 @@ power (39.43 against 59.79 mW) and wire length (368,630 against
 a release run with ``--record`` rewrites. The lock check was not applicable
 there, with no locked limits beside the build.
 
+Lines of that run's output::
+
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  lvs          7 of 7 items passed, 227 s
+    PASS  slack        36 of 36 items passed, 366 s
+    PASS  clocks       16 of 16 items passed, 1856 s
+    PASS  power        4 of 4 items passed, 1949 s
+    PASS  drc          3 of 3 items passed, 2024 s
+    PASS  ir           2 of 2 items passed, 2146 s
+    PASS  mutants      2 of 2 items passed, 2329 s
+    SIGNOFF FAIL gpb_part (not signed off): 27 passed; failed: record; ...
+
 The tile on that partition is set against release-1.0 below. Its power is
 the top's own in sign-off's power check (41.65 mW; sign-off added no
 partition power, as no partition run stood beside it) plus eight times the
