@@ -114,9 +114,11 @@ buffers through route and ECO, with setup at SS from +52.9 to +38.7 ps
   synthesized top was proved equivalent to its RTL. Sign-off's mutants check
   of the tile, in the CI run of the commit, stopped in its own equivalence
   step (``ValueError`` in its BLIF reader), and run again it was still
-  running proofs after ten minutes, when it was stopped. The gates were
-  taken back, so that the tile's mutants run as in release 1.0. The tile of
-  section 3 still holds them.
+  running proofs after ten minutes, when it was stopped. The release run's
+  mutants check also spent about eleven minutes in such proofs, so whether
+  the gates caused the stop was not established. They were taken back, so
+  that the top's RTL stays that of release 1.0 until a whole mutants run
+  passes with them. The tile of section 3 still holds them.
 
 3 Results
 ---------
