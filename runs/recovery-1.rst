@@ -106,6 +106,14 @@ buffers through route and ECO, with setup at SS from +52.9 to +38.7 ps
   Sign-off read the ``part_id`` hop into the ring domain at +12.9 ps (and
   +14.8 ps with the buffers kept), against +17.8 ps at the margin of 20 ps
   that the flow keeps.
+* Scan chains of the top ordered by clock leaf, with the partition's
+  script. Links between flops on different leaves fell from 8,353 to 908
+  of 12,251, but the hold repair behind the tile's tree then inserted 7,145
+  buffers, against 5,553 in a tile built the same way without it on the
+  partition of an earlier layout. The cause was not traced; each scan input
+  now takes its flop's output net itself, where some had hung behind that
+  net's repair buffers. The run was stopped at the ECO and the change left
+  out.
 * Clock gates on the top's free-row cache entries (64 gates for 512 flops)
   and away limit register. At synthesis the top had 36,478 cells (36,909)
   and 83.6% of its flops behind a gate (79.3%; the ingress entries, launch
