@@ -221,12 +221,12 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# The SRAM inputs need about 50 ps of hold at every corner, and timing of the
-# whole tile reads hold a few ps worse than the partition alone, so hold is
-# repaired to a margin. Setup keeps a margin of 20 ps, so that every port
+# Timing of the whole tile reads hold a few ps worse than the partition
+# alone, so hold is repaired to a margin of 10 ps: flat timing of recovery-1
+# found at least 36 ps inside the partitions at a margin of 15 ps. Setup keeps a margin of 20 ps, so that every port
 # budget leaves some slack inside the partition: at 10 ps, sign-off read the
 # partition number's hop into the ring domain 14.8 ps from its bound.
-set hold_margin       15
+set hold_margin       10
 set input_hold_margin 5
 set setup_margin      20
 

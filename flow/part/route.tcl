@@ -58,7 +58,7 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
-set hold_margin       15
+set hold_margin       10
 set input_hold_margin 5
 set setup_margin      20
 
