@@ -201,21 +201,54 @@ partitions' port registers now lie within 14.4 ps of the top's on the mean
 and 31.6 ps on the widest pair, against the limit of 50 ps of review
 findings D3 and D7.
 
+3.1 Hold margin of 10 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing above left at least 36 ps of hold inside every partition, so
+the partition's repairs behind the tree and at the global route now keep
+10 ps outside the input registers in place of 15 ps (commit b8e87d2). The
+partition and a tile on it, with the top's RTL of release 1.0 and the
+hold trim of section 1, were built again the same way. The partition was
+judged with ``signoff run signoff/gpb_part.toml --only
+slack,electrical,clocks,sdc,structure``, and all five checks passed; the
+other checks were not run on this layout.
+
+==================================  ===========  ===========
+Partition and tile                  recovery-1   margin 10
+==================================  ===========  ===========
+Partition hold buffers              1,450        1,296
+Partition placed cells              30,377       30,231
+Partition setup SS, hold FF (ps)    +17.8 +10.7  +17.4 +9.8
+Top hold buffers                    7,894        5,794
+Top placed cells                    62,123       60,858
+Placed cells in all                 305,139      302,706
+Flat setup SS, hold FF (ps)         +33.5 +0.2   -1.4 +0.1
+Skew of means, pair skew (ps)       14.4 31.6    9.7 28.4
+==================================  ===========  ===========
+
+Flat timing failed in ``slow.func`` on one path of the top, from
+``u_ctrl.fr_in_row[125]`` to the tile port ``scan_out[7]``, at -1.4 ps,
+with no budget or clock fault; the other three sessions passed. The top's
+worst paths moved between these tile builds (+1.5 ps at ``ing_valid[2]``
+in an earlier one), so the top is not closed on the new partition views.
+
 4 Open
 ------
 
 * Release 1.1 has not been run, and the tile has not been signed off on
   these changes.
-* The top's hold buffers (7,894) are far over the target of 3,530. Most lie
+* The top's hold buffers are far over the target of 3,530. Most lie
   behind the ingress entry registers, whose ``ing_*`` input budgets count
   from the early arrival at the register nearest the mean without credit
   for the common tree (about 15% of a 600 ps latency), and on the top's
   scan links. Ordering the top's chains by clock leaf, as the partition's
   are, and a smaller margin at the entry registers are the next steps.
-* The partition's hold buffers (1,450) are 86 over the target of 1,364,
-  and the placed cells of both levels (305,139) over the target of
-  295,000.
-* Flat hold at FF (+0.2 ps) is under the target of +2.5 ps.
+* The placed cells of both levels (302,706) are over the target of
+  295,000, and the top's hold buffers (5,794) over its target of 3,530.
+* Flat timing of the last build misses setup by 1.4 ps on a top path to a
+  tile scan output, and flat hold at FF (+0.1 ps) is under the target of
+  +2.5 ps, on the top's scan links. The top needs closing on the new
+  partition views.
 * The arrival data registers of the partition load every cycle (section 2),
   and the top's free-row cache entries through hold muxes.
 * The threshold voltage step (cells on paths with margin moved to a higher

@@ -30,3 +30,5 @@ release-1.0,gpb_tile,a7db809,make signoff from a clean checkout,+52.9,0,+2.7,,0,
 power-1,gpb_tile,a7db809,power and added cells of release-1.0 (sign-off outputs read),,,+2.7,,,268220,power-1.rst
 recovery-1,gpb_part,9953e22,partition to GDS with SRAM clock gates and sign-off,+17.8,0,+10.7,,0,20695,recovery-1.rst
 recovery-1,gpb_tile,9953e22,tile to GDS on that partition and flat timing,+33.5,0,+0.2,,,268220,recovery-1.rst
+recovery-1,gpb_part,b8e87d2,partition at a hold margin of 10 ps (slack electrical clocks sdc structure),+17.4,0,+9.8,,,20695,recovery-1.rst
+recovery-1,gpb_tile,b8e87d2,tile on that partition and flat timing,-1.4,-1.4,+0.1,,,268220,recovery-1.rst
