@@ -14,6 +14,7 @@ module gpb_assign #(
   input  logic [3:0][QW-1:0]  stage_qid,
   input  logic [3:0]          stage_side,
   input  logic [3:0]          stage_away,
+  input  logic [3:0]          away_allowed,
 
   // Bank state
   input  logic [15:0]         level_one,
@@ -35,7 +36,7 @@ module gpb_assign #(
   // Registers
   // ---------------------------------------------------------------------------
   logic [3:0]          skid_side;
-  logic [3:0]          skid_away;
+  logic [3:0]          replay_away;
   logic [3:0][QW-1:0]  skid_qid;
   logic [3:0]          pointer;
   logic [15:0]         nonempty;
@@ -51,14 +52,17 @@ module gpb_assign #(
   logic [15:0]         available;
 
   // A lane that got no bank replays its own copy next slot, so the select
-  // comes from a register and the freshly staged entry is dropped.
+  // comes from a register and the freshly staged entry is dropped. The copy
+  // keeps the queue and the side bit; the away tiers of a replay are enabled
+  // from the away bound of its egress port at the same edge as those of an
+  // arrival staged then.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_request[i] = replay[i] | (stage_valid[i] & ~stage_drop[i]);
       in_drop[i]    = ~replay[i] & stage_valid[i] & stage_drop[i];
       in_qid[i]     = replay[i] ? skid_qid[i] : stage_qid[i];
       in_side[i]    = replay[i] ? skid_side[i] : stage_side[i];
-      in_away[i]    = replay[i] ? skid_away[i] : stage_away[i];
+      in_away[i]    = replay[i] ? replay_away[i] : stage_away[i];
     end
   end
 
@@ -213,7 +217,9 @@ module gpb_assign #(
   always_ff @(posedge clk) begin
     skid_qid     <= in_qid;
     skid_side    <= in_side;
-    skid_away    <= in_away;
+    for (int i = 0; i < 4; i++) begin
+      replay_away[i] <= away_allowed[in_qid[i][QW-1:QW-2]];
+    end
     commit_qid   <= in_qid;
     commit_order <= pointer;
     commit_rank  <= queue_rank;

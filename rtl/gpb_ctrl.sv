@@ -243,6 +243,7 @@ module gpb_ctrl #(
     .stage_qid    (stage_qid),
     .stage_side   (stage_side),
     .stage_away   (stage_away),
+    .away_allowed (away_allowed),
     .level_one    (level_one),
     .level_two    (level_two),
     .read_mask    (read_mask),
