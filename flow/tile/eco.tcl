@@ -45,6 +45,21 @@ with_delay_cells {
         -hold_args $hold_repair_options
 }
 
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+# Both modes hold scan_en by case analysis, which hides the slews of its
+# tree from the repair above. It is freed for one more round on the extracted
+# routes, since its slews after detailed routing rose up to 6 ps over the
+# 320 ps limit where the global route's repair had met them with 10% in hand.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+with_delay_cells {
+    repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
+
 set fillers {}
 foreach cell {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} {
     foreach vt {L R SL} {
