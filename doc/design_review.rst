@@ -213,7 +213,7 @@ against it.
      - ``+test=empty_requests`` and ``+test=latency``
    * - C3
      - Away bound. An egress port stops requesting. Its home pair and its away allowance fill
-       (1,024 + ``AWAY_LIMIT`` rows, plus up to 8 in flight), and its further arrivals wait at the
+       (1,024 + ``AWAY_LIMIT`` rows, plus up to 11 in flight), and its further arrivals wait at the
        heads of the ingress buffers, where they hold back the other cells of those ports.
      - low
      - None. A shared buffer with first-in first-out ingress ports blocks this way, and without the

@@ -186,6 +186,7 @@ at edge A+3 unless it waits for a bank, and its credit is driven from edge A+3. 
 due in the same cycle are held and driven one per cycle, so a credit can come one or more cycles
 after its commit. An arrival waits only when no bank of its enabled tiers is eligible, when the tile
 holds all arrivals for link-write admission, or behind an older arrival of its own port that waits.
+A sender may send a cell in the cycle in which the pulse that returns its credit is high.
 At one cell per cycle the credit round trip is five cycles with a sender that sends in the cycle
 after it samples a credit.
 
@@ -222,7 +223,8 @@ are both sampled high. It names queue e * (``NUM_QUEUES``/4) + ``egr_req_queue[L
 request that has not been accepted. Each port holds at most four accepted requests that have not
 been reserved. ``egr_req_ready`` is registered from the port's request credit count after each
 edge, with the request accepted and the credit returned at that edge both counted, so it is low in
-the cycle after the edge that takes the last credit. Without waiting requests, ``egr_req_ready``
+the cycle after the edge that takes the last credit. A request's credit is returned at the edge after
+its reservation, t+3 for a request accepted at t that does not wait. Without waiting requests, ``egr_req_ready``
 stays high at one request per cycle.
 
 4.2 Answers
@@ -263,14 +265,16 @@ decoded as below. ``egr_cell_valid`` and ``egr_cell_error`` are never high witho
      - no answer
 
 ``egr_cell_data[256*e +: 256]`` holds the last cell of port e in a cycle in which
-``egr_cell_valid[e]`` is low.
+``egr_cell_valid[e]`` is low, except from the fourth edge of a core reset until the first cell after
+it, when it is free.
 
 A request accepted at edge t that does not wait is answered from edge t+10, so its answer is
 sampled at edge t+11. This read latency is the same for every bank and for empty and failed
 answers. A request waits for one slot when an earlier request of its port is still waiting, or
 when its cell's partition is granted to another port in that slot (section 5.2). Each slot of
-waiting delays its answer by one cycle. Empty and failed answers never wait for a partition, but
-they do wait behind earlier requests of their port.
+waiting delays its answer by one cycle. Empty answers never wait for a partition, and a failed
+answer waits only when its queue failed while the request waited for its cell's partition. Both wait
+behind earlier requests of their port.
 
 4.3 Availability hint
 ---------------------
@@ -462,7 +466,8 @@ response are given below.
 
 A node handles one access to its own registers at a time and stalls its input meanwhile. With
 ``ring_out_ready`` held high and no other packet in the ring, a response leaves ``ring_out`` within
-40 ``ring_clk`` cycles of the acceptance of its request.
+40 ``ring_clk`` cycles of the acceptance of its request. Each packet ahead of it in the ring adds at
+most 40 cycles, and each cycle in which ``ring_out_ready`` is low one more.
 
 7 Registers
 ===========
@@ -528,7 +533,7 @@ The top node holds the registers below.
 
 Every other address of node 0 answers ``NO_REGISTER``, and a write of a read-only register is
 ignored and answered ``OK``. ``AWAY_COUNT`` can exceed ``AWAY_LIMIT`` by up
-to 8, the arrivals in flight when the limit is reached.
+to 11, the arrivals of the three slots between staging and commit, less one.
 
 7.2 Partition registers (node 1+P)
 ----------------------------------
@@ -669,8 +674,9 @@ free-row caches are full, and every other register holds its reset value.
 
 The ring keeps running during a core reset. An access to a node whose core is in reset is answered
 ``CORE_RESET``. An access whose handshake meets the core reset is answered ``CORE_RESET`` whether or
-not it was executed, and a write that it carried leaves no trace after the reset. The first access
-after the reset is handled normally.
+not it was executed, and a write that it carried leaves no trace after the reset. An access
+accepted at ``ring_in`` at the fourth ``ring_clk`` edge after C0 or later is handled normally, and
+one accepted earlier can still be answered ``CORE_RESET``.
 
 8.2 Ring reset
 --------------
@@ -850,7 +856,8 @@ edge t+3, and the cell, with ``cell_valid`` and ``cell_tag`` = e, driven from ed
 never sends more than one read to a partition, more than one write to a bank, or a read and a write
 to one bank in one cycle.
 
-A link write sampled at edge t enters the named bank's link-write queue at edge t+1. The queue
+The link write of the arrival of ingress port j is carried in link-write slot j. A link write
+sampled at edge t enters the named bank's link-write queue at edge t+1. The queue
 holds 16 entries, takes up to four per cycle and drains one per cycle into the link memory. The
 controller keeps it within 13 entries by the admission rule of the Galeras-PB specification,
 section 6.6, and an assertion in the partition checks that it never overflows.
@@ -861,8 +868,8 @@ section 6.6, and an assertion in the partition checks that it never overflows.
 The partition holds a credit counter per local bank, which is 4 after ``core_reset``. While a bank
 has a credit and a free row, the partition pushes its lowest-numbered free row with ``fr_valid[b]``,
 one row per cycle at most, and spends a credit. Each ``fr_credit[b]`` pulse sampled at edge t
-returns one credit at edge t+1. After a core reset every row is free, so each bank pushes rows 0
-to 3 first. A row is never pushed again before it has been written and read, and an assertion
+returns one credit at edge t+1, and a row can be pushed with it from edge t+2. After a core reset
+every row is free, so each bank pushes rows 0 to 3 first. A row is never pushed again before it has been written and read, and an assertion
 checks it.
 
 9.4 Accesses that meet in a partition
