@@ -35,3 +35,5 @@ recovery-1,gpb_tile,b8e87d2,tile on that partition and flat timing,-1.4,-1.4,+0.
 recovery-2,gpb_tile,fae7728,tile trials on the partition of b8e87d2 and flat timing (trial 4),+39.4,0,+7.0,,,268220,recovery-2.rst
 recovery-2,gpb_part,e2c2700,second rehearsal: partition from the RTL and whole sign-off,+15.2,0,+8.7,,0,20695,recovery-2.rst
 recovery-2,gpb_tile,e2c2700,second rehearsal: tile from the RTL and flat timing,+28.0,0,+7.1,,,268220,recovery-2.rst
+release-1.1,gpb_part,6faedac,make signoff from a clean checkout,+15.2,0,+8.7,,0,20695,release-1.1.rst
+release-1.1,gpb_tile,6faedac,make signoff from a clean checkout,+38.7,0,+6.7,,0,268220,release-1.1.rst
