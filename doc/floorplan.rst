@@ -14,17 +14,16 @@ pair rows on both sides of a vertical spine, which holds the controller, the ing
 the read crossbar. The egress foot lies in the strip along the south edge east of the notch. The
 layout of the tile with the partitions merged is shown below, with the cells on M1 in grey, the
 signal routing of M3 to M5 as lines and the SRAMs, which are black boxes in the GDS, drawn dark
-from their abstracts (``make merged-picture``). The picture was made from the GDS of release-1.0,
-whose layouts are those of tile-route-10 and part-route-7.
+from their abstracts (``make merged-picture``). The picture was made from the GDS of release-1.1.
 
 .. image:: images/gpb_tile_merged.png
    :width: 420
    :alt: Merged tile GDS with the partitions' SRAMs, cells and routing
 
-Every figure below names the run that produced it. The tile's figures come from tile-route-10 and
-the partition's from part-route-7. The release run release-1.0 rebuilt both layouts from a clean
-checkout and came out identical to them, and its sign-off figures stand for both. Both levels give SIGNOFF PASS there. The planned sizes and their
-derivations are given in the Galeras-PB specification, section 13.
+Every figure below names the run that produced it. The figures of both levels come from the release
+run release-1.1, which built both layouts from a clean checkout. Both levels give SIGNOFF PASS
+there. The planned sizes and their derivations are given in the Galeras-PB specification,
+section 13.
 
 2 Outline and keep-outs
 =======================
@@ -35,11 +34,11 @@ listed below.
 =================================  ======================  ==================================
 Figure                             Value                   Run
 =================================  ======================  ==================================
-Bounding box                       475.092 x 594.270 um    tile-route-10, floorplan check
-Height over width                  1.251                   tile-route-10, floorplan check
-Notch, south-west corner           118.800 x 118.800 um    tile-route-10, floorplan check
-Area of the L shape                268,220 um2             tile-route-10, DEF
-Area of the bounding box           282,333 um2             tile-route-10, DEF
+Bounding box                       475.092 x 594.270 um    release-1.1, floorplan check
+Height over width                  1.251                   release-1.1, floorplan check
+Notch, south-west corner           118.800 x 118.800 um    release-1.1, floorplan check
+Area of the L shape                268,220 um2             release-1.1, DEF
+Area of the bounding box           282,333 um2             release-1.1, DEF
 =================================  ======================  ==================================
 
 The sizes follow from the partition, the spine and the grid on which the partitions stand. The width
@@ -72,7 +71,7 @@ Partition columns                  no rows of the tile, and the tile's signals c
 
 Each pair row holds a west partition in R0, flush with the west edge, and an east partition in
 MY, flush with the east edge. Both face their pin edge to the spine, and one partition layout
-serves both orientations. The instances are placed as below (tile-route-10). The origin is the
+serves both orientations. The instances are placed as below (release-1.1). The origin is the
 lower left corner of the instance's outline.
 
 ===========  =========  ====  ===========  ==================  ===============
@@ -119,9 +118,9 @@ of its area.
 ==============================  ======================  ==================================
 Figure                          Value                   Run
 ==============================  ======================  ==================================
-Spine width                     100.276 um              tile-route-10, DEF
-Cells in the spine              8,231 um2, 17.3%        tile-route-10, placement
-Cells in the foot               741 um2                 tile-route-10, placement
+Spine width                     100.276 um              release-1.1, DEF
+Cells in the spine              8,160 um2, 17.2%        release-1.1, placement
+Cells in the foot               771 um2                 release-1.1, placement
 ==============================  ======================  ==================================
 
 5 Channels
@@ -134,9 +133,9 @@ rows and the gap above the notch remain. Their widths are listed below, against 
 ==============================  ==========  ======================
 Channel                         Width       Run
 ==============================  ==========  ======================
-Between pair rows (three)       10.530 um   tile-route-10
-Lowest pair row to notch line   2.160 um    tile-route-10
-Partition to die edge           0           tile-route-10
+Between pair rows (three)       10.530 um   release-1.1
+Lowest pair row to notch line   2.160 um    release-1.1
+Partition to die edge           0           release-1.1
 ==============================  ==========  ======================
 
 6 Partition
@@ -148,18 +147,18 @@ so that the supply straps end clear of the pins there. Its figures are listed be
 ==============================  ======================  ==================================
 Figure                          Value                   Run
 ==============================  ======================  ==================================
-Outline                         187.408 x 110.430 um    part-route-7, DEF
-Core                            186.408 x 110.430 um    part-route-7, floorplan check
-Utilization, placed             55.2%                   part-route-7, floorplan check
-Utilization, sign-off           56.8%                   part-route-7, sign-off
-Cells, placed                   31,592                  part-route-7, cell classes
+Outline                         187.408 x 110.430 um    release-1.1, DEF
+Core                            186.408 x 110.430 um    release-1.1, floorplan check
+Utilization, placed             55.3%                   release-1.1, floorplan check
+Utilization, sign-off           56.3%                   release-1.1, sign-off
+Cells, placed                   30,300                  release-1.1, cell classes
 ==============================  ======================  ==================================
 
 Every SRAM stands upright. The cell SRAMs face their pins east into 14 um channels, bank 0 hanging
 from the north edge and bank 1 standing on the south edge, so that their columns interleave. The
 link SRAMs stand at the west edge, also facing east, and the check SRAMs stand at the east edge
 beside the 8 um pin channel and face their pins west into the logic. The placement of the routed
-partition is given below (part-route-7), with the origin at the lower left corner of each macro.
+partition is given below (release-1.1), with the origin at the lower left corner of each macro.
 
 ================================  ======================  ===========  ==================  ================
 Instance                          Macro                   Orientation  Origin (um)         Size (um)
@@ -180,13 +179,13 @@ Every macro has a halo of 1.0 um.
 The partition's signal pins all lie on its east edge (x = 187.408 um), on M4 and M6, which in
 the tile faces the spine. From north to south they hold the arrival lanes, then the commands,
 clocks, ring, scan and identity pins, then the results, which go on down the spine to the foot.
-The pin counts are listed below (part-route-7).
+The pin counts are listed below (release-1.1).
 
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Signal pins                     1,638 (976 on M4, 662 on M6)
-Span along the east edge        y = 1.040 to 108.588 um
+Signal pins                     1,638 (1,089 on M4, 549 on M6)
+Span along the east edge        y = 1.040 to 109.164 um
 Supply pins                     ``VDD`` and ``VSS`` straps on M6
 ==============================  ==========================================
 
@@ -211,7 +210,7 @@ Tile   M7           0.544   0.224     10.8     2.0       whole tile, dropping on
 Tile   M8           1.6     1.0       10.8     2.0       whole tile
 Tile   M9           1.6     1.0       10.8     2.0       whole tile, 44 pin straps a net
 Part   M1, M2       0.018   \-        rows     0         follow-pin rails
-Part   M5           0.120   0.480     5.4      2.0       core
+Part   M5           0.120   0.480     5.4      4.6       core
 Part   M5           0.120   0.480     2.7      0.5       over each SRAM, joining its M4 bars
 Part   M6           0.288   0.480     5.4      1.0       core, the partition's supply pins
 =====  ===========  ======  ========  =======  ========  =====================================
@@ -228,9 +227,9 @@ sum is an upper bound.
 =====  ========================  ========================  ============  ======
 Rail   Tile                      Partition                 Sum           Budget
 =====  ========================  ========================  ============  ======
-VDD    1.444%                    0.736%                    2.180%        3%
-VSS    1.547%                    0.928%                    2.475%        3%
-Run    tile-route-10, sign-off   part-route-7, sign-off
+VDD    1.304%                    0.411%                    1.715%        3%
+VSS    1.323%                    0.402%                    1.725%        3%
+Run    release-1.1, sign-off     release-1.1, sign-off
 =====  ========================  ========================  ============  ======
 
 The figures are computed with each ``fakeram_256x128`` at 4 mW and each other SRAM at 1.5 mW, and
@@ -247,44 +246,44 @@ spine edge. The entry points are listed below.
 =====  ============  ==========  =====  ======================  ==================
 Level  Port          Edge        Layer  Position (um)           Run
 =====  ============  ==========  =====  ======================  ==================
-Tile   ``clk``       north       M7     x = 231.760             tile-route-10
-Tile   ``ring_clk``  north       M7     x = 234.512             tile-route-10
-Part   ``clk``       east        M4     y = 33.228              part-route-7
-Part   ``ring_clk``  east        M6     y = 25.744              part-route-7
+Tile   ``clk``       north       M7     x = 231.760             release-1.1
+Tile   ``ring_clk``  north       M7     x = 234.512             release-1.1
+Part   ``clk``       east        M4     y = 41.580              release-1.1
+Part   ``ring_clk``  east        M6     y = 37.904              release-1.1
 =====  ============  ==========  =====  ======================  ==================
 
 The insertion delays from each clock port to its sinks are listed below, as the earliest and the
 latest arrival of a rising edge. They were read from the routed databases of the named runs with
 their extracted parasitics and the functional constraints, whose 5% derates they include. The
 tile's figures count the partitions' clock pins as sinks, and its earliest sink is a partition
-clock pin in every row. The partition's figures include the SRAM clock pins, which in these runs
-hang on the register leaves of its tree. From recovery-1 each SRAM is clocked through a clock gate
-fed from the tree, up to 70 ps ahead of the registers' mean at FF. The flat rows count the sinks of both levels from the tile's clock
-ports.
+clock pin in every row. The partition's figures include the SRAM clock pins. Each SRAM is clocked
+through a clock gate of its own fed from the tree, and the earliest ``clk`` sink of the partition
+is an SRAM clock pin at both corners. The flat rows count the sinks of both levels from the tile's
+clock ports.
 
 =====  ============  ======  ============  ============  ==========================
 Level  Clock         Corner  Earliest      Latest        Run
 =====  ============  ======  ============  ============  ==========================
-Tile   ``clk``       SS      279.4 ps      629.2 ps      tile-route-10
-Tile   ``clk``       FF      156.7 ps      352.8 ps      tile-route-10
-Tile   ``ring_clk``  SS      351.7 ps      496.2 ps      tile-route-10
-Tile   ``ring_clk``  FF      197.9 ps      283.8 ps      tile-route-10
-Part   ``clk``       SS      212.1 ps      296.3 ps      part-route-7
-Part   ``clk``       FF      117.7 ps      164.7 ps      part-route-7
-Part   ``ring_clk``  SS      81.6 ps       100.9 ps      part-route-7
-Part   ``ring_clk``  FF      43.6 ps       54.6 ps       part-route-7
-Flat   ``clk``       SS      493.4 ps      629.6 ps      tile-route-10, flat timing
-Flat   ``clk``       FF      275.7 ps      359.3 ps      tile-route-10, flat timing
-Flat   ``ring_clk``  SS      421.2 ps      505.3 ps      tile-route-10, flat timing
-Flat   ``ring_clk``  FF      238.1 ps      284.9 ps      tile-route-10, flat timing
+Tile   ``clk``       SS      253.2 ps      603.5 ps      release-1.1
+Tile   ``clk``       FF      148.7 ps      346.3 ps      release-1.1
+Tile   ``ring_clk``  SS      346.1 ps      500.6 ps      release-1.1
+Tile   ``ring_clk``  FF      200.0 ps      290.1 ps      release-1.1
+Part   ``clk``       SS      185.7 ps      299.0 ps      release-1.1
+Part   ``clk``       FF      104.7 ps      164.6 ps      release-1.1
+Part   ``ring_clk``  SS      80.9 ps       100.3 ps      release-1.1
+Part   ``ring_clk``  FF      42.4 ps       54.8 ps       release-1.1
+Flat   ``clk``       SS      440.4 ps      613.1 ps      release-1.1, flat timing
+Flat   ``clk``       FF      254.3 ps      352.3 ps      release-1.1, flat timing
+Flat   ``ring_clk``  SS      415.1 ps      503.0 ps      release-1.1, flat timing
+Flat   ``ring_clk``  FF      238.2 ps      290.1 ps      release-1.1, flat timing
 =====  ============  ======  ============  ============  ==========================
 
 The tile's tree counts the partition's latency inside, which its timing view carries, so each
 partition clock pin is reached about that much ahead of the tile's own registers. In flat timing
-the mean ``clk`` arrival at the port registers of each partition lies within 37.2 ps of that at the
-registers on the other side of its boundary at SS, and within 19.6 ps at FF (tile-route-10, flat
-timing). The mean ``clk`` arrival at the tile's registers is 0.590 ns at SS with 12.0 ps
-of skew (tile-route-10, sign-off).
+the mean ``clk`` arrival at the port registers of each partition lies within 15.2 ps of that at the
+registers on the other side of its boundary at SS, and within 9.1 ps at FF (release-1.1, flat
+timing). The mean ``clk`` arrival at the tile's registers is 0.561 ns at SS with 15.5 ps
+of skew (release-1.1, sign-off).
 
 9 Scan
 ======

@@ -13,18 +13,15 @@ Galeras-PB is delivered as one hard macro, ``gpb_tile``, which contains its eigh
 (``gpb_part``) already placed and routed. The chip sees only the tile. Its function, ports and
 registers are given in the Galeras-PB specification and the Galeras-PB interface specification.
 These notes give what the chip needs to place, power, clock, constrain and test the tile. The
-figures come from the routed tile of run tile-route-10 and the routed partition of run
-part-route-7, and each names the run that made it. The release run release-1.0 rebuilt both layouts from
-a clean checkout at the release commit and came out identical to them (the same pin order tables,
-cells by class and flat timing), and its sign-off figures stand for both. Both levels give SIGNOFF
-PASS in that run, and the project's own checks pass.
+figures come from the routed tile and partition of the release run release-1.1, which built both
+levels from a clean checkout at the release commit, and each names the run that made it. Both
+levels give SIGNOFF PASS in that run, and the project's own checks pass.
 
 The hand-off views are made from the routed layouts of both levels by ``make handoff``, which
 writes them with their SHA-256 sums to ``build/handoff``, one folder a level. Each file is named
 after its level. The copy described here was made by ``make handoff`` from the routed databases of
-release-1.0, whose layouts are those of tile-route-10 and part-route-7 named in the table. The
-views are listed below with the target that builds each, which ``make handoff`` calls with
-``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed layout.
+release-1.1. The views are listed below with the target that builds each, which ``make handoff``
+calls with ``PART_VIEW_STAGE=finish`` so that the partition's views follow its routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -38,27 +35,27 @@ views are listed below with the target that builds each, which ``make handoff`` 
      - tile
      - all
      - ``make gds-tile``
-     - tile-route-10
+     - release-1.1
    * - ``gpb_tile.lef``
      - tile
      - all
      - ``make tile-views``
-     - tile-route-10
+     - release-1.1
    * - ``gpb_tile_slow.lib``, ``gpb_tile_typical.lib``, ``gpb_tile_fast.lib``
      - tile
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
      - ``make tile-views``
-     - tile-route-10
+     - release-1.1
    * - ``gpb_tile.v``
      - tile
      - all
      - ``make route-tile``
-     - tile-route-10
+     - release-1.1
    * - ``gpb_tile_slow.spef``, ``gpb_tile_typical.spef``, ``gpb_tile_fast.spef``
      - tile
      - SS, TT and FF
      - ``make tile-spefs``
-     - tile-route-10
+     - release-1.1
    * - ``gpb_tile.func.sdc``, ``gpb_tile.shift.sdc``
      - tile
      - modes ``func`` and ``shift``
@@ -68,27 +65,27 @@ views are listed below with the target that builds each, which ``make handoff`` 
      - partition
      - all
      - ``make gds-part``
-     - part-route-7
+     - release-1.1
    * - ``gpb_part.lef``
      - partition
      - all
      - ``make part-views``
-     - part-route-7
+     - release-1.1
    * - ``gpb_part_slow.lib``, ``gpb_part_typical.lib``, ``gpb_part_fast.lib``
      - partition
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
      - ``make part-views``
-     - part-route-7
+     - release-1.1
    * - ``gpb_part.v``
      - partition
      - all
      - ``make route-part``
-     - part-route-7
+     - release-1.1
    * - ``gpb_part_slow.spef``, ``gpb_part_typical.spef``, ``gpb_part_fast.spef``
      - partition
      - SS, TT and FF
      - ``make part-spefs``
-     - part-route-7
+     - release-1.1
    * - ``gpb_part.func.sdc``, ``gpb_part.shift.sdc``
      - partition
      - modes ``func`` and ``shift``
@@ -142,8 +139,8 @@ taken from the flow or from the chip's own views.
        registers. The chip's timer needs that helper, or the budgets must be given against the
        clock alone.
 
-The constraints are copied from the commit that makes the copy, not from the run. Both
-tile-route-10 and part-route-7 were built with the constraint files of this copy.
+The constraints are copied from the commit that makes the copy, not from the run. The release
+run release-1.1 was built with the constraint files of this copy.
 
 The SRAMs are the kit's ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``, which
 have abstracts and timing views but no layout. Their layout must be merged at the chip level from
@@ -153,13 +150,13 @@ the memory compiler's views of the same names.
 ==================
 
 The tile is a rectangle of 475.092 x 594.270 um less a south-west notch of 118.8 x 118.8 um, or
-268,220 um2 (tile-route-10, floorplan check). The notch is kept free on every layer, M1 to M9,
+268,220 um2 (release-1.1, floorplan check). The notch is kept free on every layer, M1 to M9,
 for the neighbouring ingress pipeline's TCAM. The LEF gives the bounding box as its size and
 covers the rest of the L shape with obstructions, so the notch stays open to the chip's placer and
 router.
 
 The signal pins sit on two edges, on the vertical layers M5 and M7, as given below for the routed
-tile of tile-route-10.
+tile of release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +178,7 @@ The position and layer of every pin, in order along its edge, are given in the G
 order document, and the outline, partitions, grid and clock entry points in the Galeras-PB
 floorplan note. The pin shapes are 24 nm wide and 84 nm deep on M5, and 32 nm wide and 70 nm deep
 on M7. The chip must route to them from outside the tile on the same layers. Signals inside the
-tile use M1 to M7 (tile-route-10, router), so M8 and M9 over the tile carry only the tile's supply
+tile use M1 to M7 (release-1.1, router), so M8 and M9 over the tile carry only the tile's supply
 straps.
 
 3 Power
@@ -189,7 +186,7 @@ straps.
 
 The tile has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``. Each has 44 pin straps on M9,
 1.6 um wide at a 10.8 um pitch, which run the whole height of the tile, or from the notch to the
-north edge in the eleven columns over the notch (tile-route-10). The chip's grid must drop onto
+north edge in the eleven columns over the notch (release-1.1). The chip's grid must drop onto
 every M9 strap. The LEF also lists the tile's lower supply shapes as parts of the same pins,
 but only the M9 straps are meant for connection.
 
@@ -206,20 +203,20 @@ chip's own drop to the M9 straps is outside this budget.
      - Value
      - Run
    * - Worst static drop in the top, VDD
-     - 1.444%
-     - tile-route-10, sign-off
+     - 1.304%
+     - release-1.1, sign-off
    * - Worst static drop in the top, VSS
-     - 1.547%
-     - tile-route-10, sign-off
+     - 1.323%
+     - release-1.1, sign-off
    * - Worst static drop inside a partition
-     - 0.928% (VSS; VDD 0.736%)
-     - part-route-7, sign-off
+     - 0.411% (VDD; VSS 0.402%)
+     - release-1.1, sign-off
    * - Power of the tile, partitions included
-     - 520.7 mW
-     - tile-route-10, sign-off
+     - 356.9 mW
+     - release-1.1, sign-off
    * - Power of one partition
-     - 59.79 mW
-     - part-route-7, sign-off
+     - 39.43 mW
+     - release-1.1, sign-off
 
 4 Clocks and resets
 ===================
@@ -244,7 +241,7 @@ tile, which reaches the top's registers and the eight partition clock pins.
      - 30 ps, 8 ps
 
 The tree's insertion delay is carried by the timing views, so the chip's clock tree balances the
-tile's ``clk`` pin against its other sinks with the latency given there. The views of tile-route-10
+tile's ``clk`` pin against its other sinks with the latency given there. The views of release-1.1
 give the latencies below for a rising edge at the clock pin, as their early
 (``min_clock_tree_path``) and late (``max_clock_tree_path``) tables over pin slews from 0 to about
 300 ps.
@@ -259,44 +256,44 @@ give the latencies below for a rising edge at the clock pin, as their early
      - Run
    * - ``clk``
      - SS
-     - 487.0 to 542.2
-     - 566.6 to 621.6
-     - tile-route-10, timing views
+     - 431.6 to 485.7
+     - 550.9 to 604.7
+     - release-1.1, timing views
    * - ``clk``
      - TT
-     - 355.4 to 394.8
-     - 415.3 to 454.5
-     - tile-route-10, timing views
+     - 321.8 to 359.2
+     - 405.8 to 443.0
+     - release-1.1, timing views
    * - ``clk``
      - FF
-     - 278.4 to 303.7
-     - 330.2 to 355.3
-     - tile-route-10, timing views
+     - 255.9 to 279.3
+     - 323.5 to 346.6
+     - release-1.1, timing views
    * - ``ring_clk``
      - SS
-     - 402.7 to 468.7
-     - 440.3 to 506.2
-     - tile-route-10, timing views
+     - 397.9 to 463.9
+     - 439.7 to 505.6
+     - release-1.1, timing views
    * - ``ring_clk``
      - TT
-     - 298.7 to 347.6
-     - 323.0 to 371.7
-     - tile-route-10, timing views
+     - 296.7 to 345.6
+     - 327.7 to 376.4
+     - release-1.1, timing views
    * - ``ring_clk``
      - FF
-     - 236.3 to 269.1
-     - 256.9 to 289.6
-     - tile-route-10, timing views
+     - 237.2 to 270.0
+     - 262.5 to 295.2
+     - release-1.1, timing views
 
-In the routed tile at SS the ``clk`` tree reaches the partition clock pins 279.4 ps after the port
-at the earliest and the top's registers 629.2 ps after it at the latest (tile-route-10, routed
-database with extracted parasitics). The partitions' own trees add 212.1 to 296.3 ps to their
-registers and SRAM clock pins at SS (part-route-7, routed), so the registers of both levels are
-clocked together. Flat timing of tile-route-10 at SS finds every register and SRAM clock pin of
-both levels clocked 493.4 to 629.6 ps after the ``clk`` port, and the mean arrival at the port
-registers of each partition within 37.2 ps of that on the other side of its boundary. The sign-off
-clocks check puts the mean ``clk`` arrival at the top's registers at 0.590 ns at SS, with
-12.0 ps of skew (tile-route-10, sign-off).
+In the routed tile at SS the ``clk`` tree reaches the partition clock pins 253.2 ps after the port
+at the earliest and the top's registers 603.5 ps after it at the latest (release-1.1, routed
+database with extracted parasitics). The partitions' own trees add 185.7 to 299.0 ps to their
+registers and SRAM clock pins at SS (release-1.1, routed), so the registers of both levels are
+clocked together. Flat timing of release-1.1 at SS finds every register and SRAM clock pin of
+both levels clocked 440.4 to 613.1 ps after the ``clk`` port, and the mean arrival at the port
+registers of each partition within 15.2 ps of that on the other side of its boundary. The sign-off
+clocks check puts the mean ``clk`` arrival at the top's registers at 0.561 ns at SS, with
+15.5 ps of skew (release-1.1, sign-off).
 
 ``rst_n`` and ``ring_rst_n`` are active low and may change at any time. Each passes a two-flop
 synchronizer in its own domain inside the tile. The only timing they need is the 1.0 ns bound from
@@ -477,7 +474,7 @@ is the same in both modes.
 
 The eight partition instances stand in four pair rows. ``u_part0``, ``u_part2``, ``u_part4`` and
 ``u_part6`` are placed in R0 west of the spine, and ``u_part1``, ``u_part3``, ``u_part5`` and
-``u_part7`` are mirrored (MY) east of it (tile-route-10, DEF). Flat timing of tile-route-10 judges
+``u_part7`` are mirrored (MY) east of it (release-1.1, DEF). Flat timing of release-1.1 judges
 every budget in each of the eight contexts. The figures of mode ``func`` are listed below in ps.
 The setup rows give the worst outside delay of the group at SS against its budget, and the hold
 rows the earliest outside delay at FF and at SS against its hold budget. Where a partition port
@@ -488,59 +485,59 @@ meets a tile port with no register between, as the partition's scan ports and th
 Port group            Check      Budget  u_part0  u_part1  u_part2  u_part3  u_part4  u_part5  u_part6  u_part7
                                          (R0)     (MY)     (R0)     (MY)     (R0)     (MY)     (R0)     (MY)
 ====================  =========  ======  =======  =======  =======  =======  =======  =======  =======  =======
-Commands              setup, SS  755       395.6    450.7    540.6    555.3    561.3    603.5    627.7    623.9
-\                     hold, FF   25         41.2     41.4     91.5     86.5    144.0    158.3    195.6    200.8
-\                     hold, SS   25         87.9     85.5    159.7    147.0    233.5    239.4    293.7    318.2
-Results               setup, SS  710       559.5    564.2    546.7    567.6    545.9    570.2    520.7    565.6
-\                     hold, FF   -10        14.1     15.1     33.2     28.7     75.0     83.9     72.2     71.9
-\                     hold, SS   -10         3.2      0.9     20.7     21.3    105.6    134.6    103.3    104.3
-Ring inputs           setup, SS  3,000     314.5    364.3    518.0    426.5    653.5    749.7    888.4  2,084.5
-\                     hold, FF   25         69.2     96.8     90.3     82.5    100.8     88.1     90.7     84.5
-\                     hold, SS   25        144.2    186.4    178.9    169.6    193.8    174.8    182.9    169.8
-Ring outputs          setup, SS  3,000     804.0    622.2    669.8    559.7    734.6    543.6    679.7  2,251.1
-\                     hold, FF   0          82.1    122.8     70.3     72.7     73.9     86.8     74.9     74.7
-\                     hold, SS   0         147.2    234.4    130.5    121.7    138.1    140.9    137.3    128.2
-``clk`` scan inputs   setup, SS  800       418.0    408.4    590.1    563.9    591.1    610.4    694.3    600.4
-\                     hold, FF   25         52.2     47.8    122.2    119.1    135.1    159.9    136.4    149.0
-\                     hold, SS   25         97.0     83.3    224.5    193.2    229.4    242.5    242.3    263.5
-``clk`` scan outputs  setup, SS  800       599.5    635.0    635.6    630.9    582.1    620.3    465.5    444.1
-\                     hold, FF   0         205.0    229.1    189.1    186.6    132.4    170.2     89.3     92.7
-\                     hold, SS   0         349.9    361.4    292.0    320.7    238.3    284.8    160.4    160.3
-Ring scan input       setup, SS  3,000   2,241.2  2,111.8  2,186.0  2,208.5  2,430.5  2,335.1  2,448.8  2,532.1
-\                     hold, FF   25         94.6     59.4    101.9    109.2    192.7    172.4    221.6    267.8
-\                     hold, SS   25        203.0    100.7    159.9    175.3    376.9    286.2    391.4    457.7
-Ring scan output      setup, SS  3,000   2,506.4  2,624.3  2,443.3  2,408.5  2,331.6  2,312.9  2,146.4  2,148.2
-\                     hold, FF   0         301.5    344.9    235.4    246.5    208.9    195.1    105.4    101.8
-\                     hold, SS   0         524.4    617.2    444.0    427.3    345.3    326.5    173.5    172.8
+Commands              setup, SS  755       443.2    507.3    557.8    582.4    580.5    576.5    610.5    635.2
+\                     hold, FF   25         43.4     41.1     86.2     73.4    129.5    139.6    192.5    186.8
+\                     hold, SS   25         78.7     75.9    146.5    127.6    204.1    221.7    292.6    290.8
+Results               setup, SS  710       575.9    627.7    510.5    559.1    546.9    552.0    546.2    537.0
+\                     hold, FF   -10        29.7     14.8     42.9     41.3     92.4     92.8     70.5     75.6
+\                     hold, SS   -10        28.0     10.7     45.0     41.3    135.4    140.5    123.4    118.5
+Ring inputs           setup, SS  3,000     373.7    376.8    483.5    496.2    781.9    728.3    968.3  2,027.6
+\                     hold, FF   25         72.8     92.8     80.2     74.5     79.5     77.8     80.6     73.6
+\                     hold, SS   25        146.6    162.2    154.0    136.9    148.3    144.9    150.1    139.2
+Ring outputs          setup, SS  3,000     667.6    610.8    703.3    590.2    777.8    587.8    694.0  2,211.5
+\                     hold, FF   0          71.9     93.8     63.6     77.6     64.6     76.8     64.3     76.7
+\                     hold, SS   0         126.7    143.7     99.0    130.2    106.9    126.1    105.4    125.7
+``clk`` scan inputs   setup, SS  800       475.1    413.5    574.6    506.7    624.2    602.0    629.6    643.5
+\                     hold, FF   25         44.9     46.3    114.4     96.8    146.6    134.5    155.7    154.2
+\                     hold, SS   25         81.8     86.4    228.1    164.4    261.7    218.6    272.5    270.9
+``clk`` scan outputs  setup, SS  800       599.8    637.4    594.2    616.6    614.8    587.9    444.1    468.6
+\                     hold, FF   0         188.4    207.0    170.7    189.4    154.4    157.2     94.5     98.5
+\                     hold, SS   0         326.5    332.5    245.9    302.4    211.5    284.5    167.3    169.5
+Ring scan input       setup, SS  3,000   2,219.9  2,235.1  2,166.4  2,165.5  2,382.0  2,387.9  2,465.4  2,562.8
+\                     hold, FF   25         88.1     95.1     78.9     77.2    168.9    176.7    219.9    257.9
+\                     hold, SS   25        190.0    208.0    139.3    135.5    325.0    335.2    396.5    486.9
+Ring scan output      setup, SS  3,000   2,552.7  2,552.0  2,452.2  2,429.7  2,302.0  2,284.8  2,188.3  2,130.0
+\                     hold, FF   0         331.7    317.2    254.2    249.8    172.1    169.1    131.5    105.0
+\                     hold, SS   0         571.2    593.6    461.1    443.8    303.6    286.8    212.2    158.6
 ====================  =========  ======  =======  =======  =======  =======  =======  =======  =======  =======
 
 Every budget is met in all eight contexts. In mode ``func`` the least setup margin outside a
-partition is 105.7 ps (``clk`` scan inputs of ``u_part6``) and the least hold margin is 10.9 ps
-(results of ``u_part1`` at SS). The ``part_id`` inputs are tied to constants in the tile and are
+partition is 82.3 ps (results of ``u_part1``) and the least hold margin is 16.1 ps (commands of
+``u_part1`` at FF). The ``part_id`` inputs are tied to constants in the tile and are
 not timed, and one of the 292 result pins is left unloaded by the tile and not timed either.
 
-The worst outside delays of mode ``shift`` at SS are listed below in ps (tile-route-10, flat
+The worst outside delays of mode ``shift`` at SS are listed below in ps (release-1.1, flat
 timing). The earliest outside delays of mode ``shift`` equal those of mode ``func`` above, at both
 corners, and meet the same hold budgets. In ``shift`` the ring scan input is judged for hold among
-the ring inputs, whose earliest outside delay is then 59.4 ps at FF (``u_part1``).
+the ring inputs, whose earliest outside delay is then 72.8 ps at FF (``u_part0``).
 
 ====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
 Port group            Budget  u_part0  u_part1  u_part2  u_part3  u_part4  u_part5  u_part6  u_part7
                               (R0)     (MY)     (R0)     (MY)     (R0)     (MY)     (R0)     (MY)
 ====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
-Commands              4,000     395.6    450.7    540.6    555.3    561.3    603.5    627.7    623.9
-Results               4,000     559.5    564.2    546.7    567.6    545.9    570.2    520.7    565.6
-Ring inputs           9,000     314.5    364.3    518.0    426.5    653.5    749.7    888.4  4,484.5
-Ring outputs          9,000     804.0    622.2    669.8    559.7    734.6    543.6    679.7  4,651.1
-``clk`` scan inputs   6,000   4,118.0  4,108.4  4,290.1  4,263.9  4,291.1  4,310.4  4,394.3  4,300.4
-``clk`` scan outputs  6,000   4,299.5  4,335.0  4,335.6  4,330.9  4,282.1  4,320.3  4,165.5  4,144.1
-Ring scan input       6,000   4,241.2  4,111.8  4,186.0  4,208.5  4,430.5  4,335.1  4,448.8  4,532.1
-Ring scan output      6,000   4,506.4  4,624.3  4,443.3  4,408.5  4,331.6  4,312.9  4,146.4  4,148.2
+Commands              4,000     443.2    507.3    557.8    582.4    580.5    576.5    610.5    635.2
+Results               4,000     575.9    627.7    510.5    559.1    546.9    552.0    546.2    537.0
+Ring inputs           9,000     373.7    376.8    483.5    496.2    781.9    728.3    968.3  4,427.6
+Ring outputs          9,000     667.6    610.8    703.3    590.2    777.8    587.8    694.0  4,611.5
+``clk`` scan inputs   6,000   4,175.1  4,113.5  4,274.6  4,206.7  4,324.2  4,302.0  4,329.6  4,343.5
+``clk`` scan outputs  6,000   4,299.8  4,337.4  4,294.2  4,316.6  4,314.8  4,287.9  4,144.1  4,168.6
+Ring scan input       6,000   4,219.9  4,235.1  4,166.4  4,165.5  4,382.0  4,387.9  4,465.4  4,562.8
+Ring scan output      6,000   4,552.7  4,552.0  4,452.2  4,429.7  4,302.0  4,284.8  4,188.3  4,130.0
 ====================  ======  =======  =======  =======  =======  =======  =======  =======  =======
 
-In mode ``shift`` the least setup margin outside a partition is 1,375.7 ps (ring scan output of
-``u_part1``). Flat timing of tile-route-10 meets every path in both modes, with a worst setup slack
-of +23.1 ps at SS and a worst hold slack of +2.9 ps at FF. Its paths through an SRAM rest on the
+In mode ``shift`` the least setup margin outside a partition is 1,437.2 ps (ring scan input of
+``u_part7``). Flat timing of release-1.1 meets every path in both modes, with a worst setup slack
+of +33.6 ps at SS and a worst hold slack of +7.3 ps at FF. Its paths through an SRAM rest on the
 macros' typical-only timing model, derated as in the views (section 1), so their slacks are
 estimates.
 
@@ -551,8 +548,7 @@ The tile has 41 full-scan chains, which the chip connects to its tester ports. `
 selects shift in every scan flip-flop and opens every clock gate. Both clock ports then carry the
 tester clock of mode ``shift``. Every scan input is on the north edge and every scan output on the
 south edge. The chains are listed below, with their lengths as traced and shifted in simulation of
-the routed netlists of tile-route-10 and part-route-7, where p is the partition (``u_part0`` to
-``u_part7``).
+the routed netlists of release-1.1, where p is the partition (``u_part0`` to ``u_part7``).
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +559,7 @@ the routed netlists of tile-route-10 and part-route-7, where p is the partition 
      - Contents, in shift order
    * - 0 to 7
      - ``clk``
-     - 1,509 or 1,510 (12,075 in all)
+     - 1,507 to 1,511 (12,075 in all)
      - top flip-flops on ``clk``, one column of the top each, from west to east
    * - 8 + 3p to 10 + 3p
      - ``clk``
@@ -593,8 +589,7 @@ of one tile (1,745 flip-flops) lengthens the pattern from 1,589 to 1,745 cycles,
 7 Open items
 ============
 
-The design is signed off. The release run release-1.0 gives SIGNOFF PASS at both levels, with
-+52.9 ps of setup at SS and +2.7 ps of hold at FF at the tile and +15.4 ps and +11.0 ps in the
+The design is signed off. The release run release-1.1 gives SIGNOFF PASS at both levels, with
++38.7 ps of setup at SS and +6.7 ps of hold at FF at the tile and +15.2 ps and +8.7 ps in the
 partition, and the project's own checks pass. Paths through an SRAM are estimates at both levels
-(section 1). The open items of the design are listed in the README of the repository, section 3,
-and the sign-off pending list holds none.
+(section 1). The open items of the design are listed in the README of the repository, section 3.
